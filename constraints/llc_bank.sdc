@@ -53,3 +53,12 @@ set_input_delay {*}$outside -max $port_budget $data_inputs
 set_input_delay {*}$outside -min 0 $data_inputs
 set_output_delay {*}$outside -max $port_budget [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# the bank gate's clock arrives at the clock pin, a tree's latency ahead of the registers, and its enable
+# takes these valids straight from the ports, so the top gets 40% of the period on them; scan_en, free in
+# the layout flow only, reaches the gate's test enable the same way
+set gate_inputs [get_ports {req_valid fill_valid inject_tag inject_data}]
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+    lappend gate_inputs [get_ports scan_en]
+}
+set_input_delay {*}$outside -max [expr {0.4 * $clk_period}] $gate_inputs

@@ -40,10 +40,26 @@ set narrow [get_ports {clk rst_n scan_* stat_* tag_err_* data_err_* fill_drop_* 
     rsp_valid rsp_ready rsp_status* rsp_txn*
     miss_valid miss_ready miss_kind* miss_poison miss_line* miss_mshr* miss_pid*
     fill_valid fill_ready fill_mshr* fill_pid* fill_poison}]
-# 0.12 um a pin, a little over the pitch of 0.096 um at which the pin placer packs them
-set narrow_width [expr {0.12 * [llength $narrow]}]
+# 0.1 um a pin, a little over the pitch of 0.096 um at which the pin placer packs them
+set narrow_width [expr {0.1 * [llength $narrow]}]
 set narrow_low [expr {[lindex $zone_edges 2] - $narrow_width / 2.0}]
-set narrow_high [expr {[lindex $zone_edges 2] + $narrow_width / 2.0}]
+
+# the group starts clear of the pin edge of the tag macro above it, since the wires up from packed pins
+# left that macro's lowest pins no access on M5 and M6 (router violations at its lower left corner)
+set pin_clearance 5.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram7_64x256" || [$inst getOrient] ne "R0"} continue
+    set pin_x [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    if {$narrow_low < $pin_x + $pin_clearance && $narrow_low + $narrow_width > $pin_x - $pin_clearance} {
+        set narrow_low [expr {$pin_x + $pin_clearance}]
+    }
+}
+set narrow_high [expr {$narrow_low + $narrow_width}]
+set bus_pitch 0.1
+if {[lindex $zone_edges 3] - $narrow_high < 512 * $bus_pitch} {
+    utl::error FLW 823 [format "narrow pins end at %.2f um and leave quarter 2 of the buses %.2f um" \
+        $narrow_high [expr {[lindex $zone_edges 3] - $narrow_high}]]
+}
 set_io_pin_constraint -pin_names $narrow -region [format "bottom:%.3f-%.3f" $narrow_low $narrow_high]
 set zone_starts [list [lindex $zone_edges 0] [lindex $zone_edges 1] $narrow_high [lindex $zone_edges 3]]
 set zone_ends [list [lindex $zone_edges 1] $narrow_low [lindex $zone_edges 3] [lindex $zone_edges 4]]
