@@ -4,8 +4,8 @@ patience = 3
 
 [files]
 synth = "build/flow_top/synth/llc_slice.v"
-def = "build/llc_slice/final/llc_slice.def"
-gds = "build/llc_slice/final/llc_slice.gds"
+def = "build/flow_top/final/llc_slice.def"
+gds = "build/flow_top/final/llc_slice.gds"
 
 [[mode]]
 name = "func"
@@ -38,7 +38,7 @@ model = ["tb/models/fakeram_256x128.v"]
 [[macro]]
 name = "llc_bank"
 lef = "build/flow_bank/abstract/llc_bank.lef"
-gds = "build/llc_bank/final/llc_bank.gds"
+gds = "build/flow_bank/final/llc_bank.gds"
 lib = { slow = "build/flow_bank/abstract/llc_bank_slow.lib", fast = "build/flow_bank/abstract/llc_bank_fast.lib", typical = "build/flow_bank/abstract/llc_bank_typical.lib" }
 
 [[inserted]]

@@ -4,7 +4,14 @@ foreach lib $::env(ABSTRACT_LIBS) {
 read_db $::env(ABSTRACT_ODB)
 read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# a routed block is extracted and timed through its own clock tree, a placed one on estimates and ideal clocks
+if {[info exists ::env(ABSTRACT_RC_RULES)]} {
+    extract_parasitics -ext_model_file $::env(ABSTRACT_RC_RULES)
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
 # the top's own derates apply to the view's arcs, so the view carries none
 unset_timing_derate

@@ -9,6 +9,7 @@ PROJECT_DIR := $(abspath $(TOP_FLOW_DIR)/../..)
 export SYNTH_NETLIST_FILES ?= $(PROJECT_DIR)/build/flow_top/synth/llc_slice.v
 export SDC_FILE ?= $(PROJECT_DIR)/constraints/llc_slice.sdc
 BANK_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/flow_bank/abstract
+BANK_LAYOUT_DIR ?= $(PROJECT_DIR)/build/flow_bank/final
 
 # timing view of the flow
 export SIGNOFF_MODE = func
@@ -65,8 +66,25 @@ export PLACE_DENSITY = 0.50
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_RESIZE_TCL = $(TOP_FLOW_DIR)/lift_regions.tcl
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(TOP_FLOW_DIR)/../common/dont_use.tcl
 
 # clock tree
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
+	-root_buf $(CTS_ROOT_BUF) -max_skew 50
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LLC_SDC_FILE = $(PROJECT_DIR)/constraints/llc_slice.sdc
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
+
+# global route
+export MIN_CLK_ROUTING_LAYER = M6
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+export HOLD_SLACK_MARGIN = 10
+
+# detailed route and the final views, with the partition's layout merged in
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/../common/route_finish.tcl
+export ADDITIONAL_GDS = $(BANK_LAYOUT_DIR)/llc_bank.gds

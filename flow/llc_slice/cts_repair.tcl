@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] partition_trunk.tcl]
+
 # port budgets count from the built tree, so the constraints are read again
 proc read_constraints {mode role} {
   set ::env(SIGNOFF_MODE) $mode

@@ -24,10 +24,10 @@ proc make_region { name type x0 y0 x1 y1 } {
 
 # unit regions along the band, found by hierarchical name
 set units {
-  u_ingress west  u_return_xbar west
+  u_ingress west  u_return_xbar west  u_rsp_merge_west west  u_miss_merge_west west
   u_shadow middle  u_estimator middle  u_product middle  u_allocator middle
   u_apb middle  u_config middle  u_read middle  u_log middle  u_cdc_* middle
-  u_miss_arbiter east  u_fill_steer east  u_tracker east
+  u_miss_arbiter east  u_fill_steer east  u_tracker east  u_rsp_merge_east east  u_miss_merge_east east
 }
 
 # the placer keeps cells that belong to no region out of all regions, so the strips along the west and east

@@ -1,0 +1,93 @@
+source [file join [file dirname [info script]] geometry.tcl]
+
+# trunk from the clk pin down the north channel to a root at the band's middle, then along the band to a
+# buffer between each pair of partition clock pins
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set clock_port [$block findBTerm clk]
+set port_box [$clock_port getBBox]
+set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu }]
+
+proc trunk_buffer { name x y input_net } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block $::buffer_master $name]
+  $inst setLocation [expr { round($x * $dbu) }] [expr { round($y * $dbu) }]
+  $inst setPlacementStatus PLACED
+  set held [$input_net isDoNotTouch]
+  $input_net setDoNotTouch 0
+  [$inst findITerm A] connect $input_net
+  $input_net setDoNotTouch $held
+  set output_net [odb::dbNet_create $block ${name}_out]
+  $output_net setSigType CLOCK
+  [$inst findITerm Y] connect $output_net
+
+  # a buffer in a channel joins the exclusive region of the rows it stands in, or legalizing moves it out
+  set point_x [expr { round($x * $dbu) }]
+  set point_y [expr { round($y * $dbu) }]
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $point_x >= [$box xMin] && $point_x < [$box xMax] && $point_y >= [$box yMin] && $point_y < [$box yMax] } {
+        [lindex [$region getGroups] 0] addInst $inst
+      }
+    }
+  }
+  lappend ::trunk_buffers $inst
+  return $output_net
+}
+set ::buffer_master $buffer_master
+set ::trunk_buffers {}
+
+set partition_pins {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] getName] == "llc_bank" } {
+    set iterm [$inst findITerm clk]
+    if { [$iterm getNet] != "NULL" } {
+      utl::error FLW 862 "[$inst getName]/clk is already driven"
+    }
+    lappend partition_pins $iterm
+  }
+}
+
+# north channel, its end rows and both repeater stations, then the band's middle
+set band_middle [expr { ($band_bottom + $band_top) / 2.0 }]
+set net [$clock_port getNet]
+set net [trunk_buffer clk_trunk_entry $channel_middle [expr { $zone_top - 4 * $row_height }] $net]
+set station_index 0
+foreach station [lsort -real -decreasing -index 0 $stations(north)] {
+  set station_y [expr { ([lindex $station 0] + [lindex $station 1]) / 2.0 }]
+  set net [trunk_buffer clk_trunk_station$station_index $channel_middle $station_y $net]
+  incr station_index
+}
+set root_net [trunk_buffer clk_trunk_root $channel_middle $band_middle $net]
+
+# one branch a side, ending between the side's two partition pins
+foreach side { west east } {
+  set pins {}
+  set pin_x 0.0
+  foreach iterm $partition_pins {
+    set box [$iterm getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $dbu }]
+    if { ($side == "west") == ($x < $channel_middle) } {
+      lappend pins $iterm
+      set pin_x $x
+    }
+  }
+  if { [llength $pins] != 2 } {
+    utl::error FLW 863 "expected two partition clock pins on the $side side, found [llength $pins]"
+  }
+  set middle_x [expr { ($channel_middle + $pin_x) / 2.0 }]
+  set net [trunk_buffer clk_trunk_${side}_middle $middle_x $band_middle $root_net]
+  set net [trunk_buffer clk_trunk_${side}_end $pin_x $band_middle $net]
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+}
+
+detailed_placement
+foreach inst $::trunk_buffers {
+  set_dont_touch [get_cells [$inst getName]]
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "%s at %.2f %.2f" [$inst getName] [expr { $x / double($dbu) }] [expr { $y / double($dbu) }]]
+}
+global_connect
