@@ -1,6 +1,9 @@
 ABSTRACT_MK := $(lastword $(MAKEFILE_LIST))
 BANK_ABSTRACT_DIR := $(BANK_BUILD)/abstract
-BANK_ABSTRACT_ODB := $(BANK_RESULTS)/3_place.odb
+# the views come from the placed bank until the routed one exists (BANK_ABSTRACT_FROM = final)
+BANK_ABSTRACT_FROM ?= place
+BANK_ABSTRACT_ODB := $(if $(filter final,$(BANK_ABSTRACT_FROM)),$(BANK_RESULTS)/6_final.odb,$(BANK_RESULTS)/3_place.odb)
+BANK_ABSTRACT_RC := $(if $(filter final,$(BANK_ABSTRACT_FROM)),ABSTRACT_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules)
 ABSTRACT_CORNERS := slow fast typical
 ABSTRACT_TARGETS := $(addprefix bank-abstract-,$(ABSTRACT_CORNERS))
 
@@ -21,7 +24,7 @@ $(ABSTRACT_TARGETS): bank-abstract-%: bank-derates
 		mkdir -p $(BANK_ABSTRACT_DIR) && \
 		sed '/^ *set_driving_cell /d' $(BANK_SDC) > $(BANK_ABSTRACT_DIR)/llc_bank_views_$*.sdc && \
 		cd $(LLC_ROOT) && env ABSTRACT_LIBS="$(call corner_libs,$*)" ABSTRACT_ODB=$(BANK_ABSTRACT_ODB) \
-			ABSTRACT_SDC=$(BANK_ABSTRACT_DIR)/llc_bank_views_$*.sdc ABSTRACT_LIBRARY=$(BANK_TOP)_$* \
+			ABSTRACT_SDC=$(BANK_ABSTRACT_DIR)/llc_bank_views_$*.sdc ABSTRACT_LIBRARY=$(BANK_TOP)_$* $(BANK_ABSTRACT_RC) \
 			ABSTRACT_LIB=$(BANK_ABSTRACT_DIR)/$(BANK_TOP)_$*.lib \
 			$(if $(filter slow,$*),ABSTRACT_LEF=$(BANK_ABSTRACT_DIR)/$(BANK_TOP).lef) \
 			PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LLC_DERATE_DIR=$(DERATE_DIR) \

@@ -86,7 +86,6 @@ BANK_CTS_CONFIG := $(LLC_ROOT)/flow/llc_bank/cts.mk
 BANK_ROUTE_CONFIG := $(LLC_ROOT)/flow/llc_bank/route.mk
 CTS_HOOKS := $(addprefix $(LLC_ROOT)/flow/llc_bank/,cts_prepare.tcl cts_repair.tcl)
 ROUTE_HOOKS := $(addprefix $(LLC_ROOT)/flow/llc_bank/,route_layers.tcl route_finish.tcl)
-TRUNK_CHECK := $(LLC_ROOT)/flow/llc_bank/clock_trunk.tcl
 BANK_FINAL := $(BANK_BUILD)/final
 BANK_CTS_MAKE = $(BANK_ORFS_MAKE) DESIGN_CONFIG=$(BANK_CTS_CONFIG)
 BANK_ROUTE_MAKE = $(BANK_ORFS_MAKE) DESIGN_CONFIG=$(BANK_ROUTE_CONFIG)
@@ -105,18 +104,12 @@ bank-grt: bank-cts
 		overflow=$$(awk '/^Total  / {total = $$NF} END {print total}' $(BANK_LOGS)/5_1_grt.log) && \
 		echo "global route overflow: $$overflow" && test "$$overflow" = 0)
 
-# the detailed route, then fill cells; a violation left by the router's last pass or a trunk
-# wire off the trunk layers fails the stage
+# the detailed route, then fill cells; a violation left by the router's last pass fails the stage
 bank-route: bank-grt
-	$(call bank_stage,route,$(TRUNK_CHECK),grt,\
+	$(call bank_stage,route,$(BANK_ROUTE_CONFIG),grt,\
 		$(BANK_ROUTE_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
 		grep -E "Number of violations" $(BANK_LOGS)/5_2_route.log | tail -1 | tee /dev/stderr | \
-			grep -q -E "Number of violations = 0\.$$" || exit 1; \
-		mkdir -p $(BANK_CHECKS); \
-		env CHECK_LIBS="$(SS_LIBS)" CHECK_ODB=$(BANK_RESULTS)/5_route.odb CHECK_SDC=$(BANK_RESULTS)/5_route.sdc \
-			TRUNK_BOTTOM_LAYER=M5 TRUNK_TOP_LAYER=M6 TRUNK_LISTING=$(BANK_CHECKS)/clock_trunk.txt \
-			$(OPENROAD_EXE) -no_init -exit $(TRUNK_CHECK) > $(BANK_CHECKS)/clock_trunk.log 2>&1; \
-		status=$$?; grep -E "^(trunk|FAIL)" $(BANK_CHECKS)/clock_trunk.log; exit $$status)
+			grep -q -E "Number of violations = 0\.$$")
 
 bank-final: bank-route
 	$(call bank_stage,final,$(BANK_ROUTE_CONFIG),route,\

@@ -34,7 +34,8 @@ top-place: top-synth bank-abstract
 		mkdir -p $(TOP_RESULTS) $(TOP_LOGS) && \
 		cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v && \
 		cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc && \
-		$(TOP_ORFS_MAKE) do-1_synth do-floorplan do-place && \
+		$(TOP_ORFS_MAKE) do-1_synth do-floorplan do-place do-3_6_place_repair_timing && \
+		cp $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.odb && \
 		cd $(TOP_RESULTS) && $(OPENROAD_EXE) -no_init -exit $(LLC_ROOT)/flow/common/write_def.tcl \
 			> $(TOP_LOGS)/3_write_def.log 2>&1 || { tail $(TOP_LOGS)/3_write_def.log; exit 1; })
 
@@ -60,7 +61,7 @@ top-report: top-place
 
 # clock tree with the top's repair hook, then its timing in func at both corners
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_CONFIG) $(LLC_ROOT)/flow/llc_slice/cts_repair.tcl,$(TOP_STAMPS)/place.key,\
+	$(call top_stage,cts,$(TOP_CONFIG) $(addprefix $(LLC_ROOT)/flow/llc_slice/,cts_prepare.tcl partition_trunk.tcl cts_repair.tcl),$(TOP_STAMPS)/place.key,\
 		$(TOP_ORFS_MAKE) do-cts)
 	cd $(LLC_ROOT) && env $(TOP_REPORT_ENV) REPORT_ODB=$(TOP_RESULTS)/4_cts.odb REPORT_LIBS="$(TOP_SS_LIBS)" \
 		SIGNOFF_ROLE=slow $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit $(LLC_ROOT)/flow/llc_slice/report_cts.tcl \
@@ -69,6 +70,34 @@ top-cts: top-place
 		SIGNOFF_ROLE=fast $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit $(LLC_ROOT)/flow/llc_slice/report_cts.tcl \
 		> $(TOP_CHECKS)/cts_timing_func_fast.txt 2>&1
 	grep -A3 "^== slack" $(TOP_CHECKS)/cts_timing_func_slow.txt $(TOP_CHECKS)/cts_timing_func_fast.txt
+
+TOP_FINAL := $(TOP_BUILD)/final
+TOP_ROUTE_HOOKS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/route_layers.tcl common/route_finish.tcl)
+
+.PHONY: top-grt top-route top-final
+
+# global route on its own, judged before the detailed route; the last congestion report must show no overflow
+top-grt: top-cts
+	$(call top_stage,grt,$(TOP_CONFIG) $(TOP_ROUTE_HOOKS),$(TOP_STAMPS)/cts.key,\
+		$(TOP_ORFS_MAKE) do-5_1_grt && \
+		overflow=$$(awk '/^Total  / {total = $$NF} END {print total}' $(TOP_LOGS)/5_1_grt.log) && \
+		echo "global route overflow: $$overflow" && test "$$overflow" = 0)
+
+# the detailed route, then fill cells; a violation left by the router's last pass fails the stage
+top-route: top-grt
+	$(call top_stage,route,$(TOP_CONFIG),$(TOP_STAMPS)/grt.key,\
+		$(TOP_ORFS_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc || exit 1; \
+		grep -E "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -1 | tee /dev/stderr | \
+			grep -q -E "Number of violations = 0\.$$")
+
+# the final views, with the bank's layout merged into the top's
+top-final: top-route bank-final
+	$(call top_stage,final,$(TOP_CONFIG) $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/route.key,\
+		$(TOP_ORFS_MAKE) BANK_LAYOUT_DIR=$(BANK_FINAL) do-finish do-gds && \
+		mkdir -p $(TOP_FINAL) && \
+		cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP_TOP).def && \
+		cp $(TOP_RESULTS)/6_final.gds $(TOP_FINAL)/$(TOP_TOP).gds && \
+		cp $(TOP_RESULTS)/6_final.v $(TOP_FINAL)/$(TOP_TOP).v)
 
 # layout picture of the placed top for the documents
 top-picture: top-place
