@@ -1,0 +1,95 @@
+LAYOUT_BANK_ODB ?= $(BANK_RESULTS)/6_final.odb
+LAYOUT_BANK_FLOORPLAN ?= $(BANK_RESULTS)/2_floorplan.odb
+LAYOUT_TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+LAYOUT_OUT ?= $(BUILD)/signoff_own/layout
+LAYOUT_BAD := $(LAYOUT_OUT)/bad
+LAYOUT_CHECKS := $(LLC_ROOT)/checks
+LAYOUT_CASES := $(LLC_ROOT)/tests/cases
+
+# the checks are single-threaded scripts on the database, so the thread count is pinned
+LAYOUT_RUN = $(OPENROAD_EXE) -no_init -threads 1 -exit
+LAYOUT_ENV = PARTITION_MASTER=llc_bank CLOCK_PORT=clk CHECK_LIBS="$(SS_LIBS)"
+BANK_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M5 TRUNK_TOP_LAYER=M6
+TOP_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M6 TRUNK_TOP_LAYER=M7
+
+# arguments: run name, environment, check script
+# a run passes only on exit 0 with a last line that ends in PASS
+define layout_check
+	@cd $(LLC_ROOT) && env $(LAYOUT_ENV) $(2) $(LAYOUT_RUN) $(LAYOUT_CHECKS)/$(3) > $(LAYOUT_OUT)/$(1).log 2>&1; \
+	status=$$?; grep -v -E "^(read |generated-by|\[INFO|\[WARNING|  )" $(LAYOUT_OUT)/$(1).log; \
+	if [ $$status -ne 0 ] || ! tail -1 $(LAYOUT_OUT)/$(1).log | grep -q -E " PASS$$"; then \
+		echo "$(1): exit $$status" >> $(LAYOUT_OUT)/failed.txt; fi
+endef
+
+.PHONY: signoff-layout signoff-layout-bad
+
+signoff-layout:
+	mkdir -p $(LAYOUT_OUT) && rm -f $(LAYOUT_OUT)/*.log $(LAYOUT_OUT)/*.txt $(LAYOUT_OUT)/*.figures
+	touch $(LAYOUT_OUT)/failed.txt
+	$(call layout_check,slvt_llc_bank,CHECK_ODB=$(LAYOUT_BANK_ODB) SLVT_FIGURES=$(LAYOUT_OUT)/slvt_llc_bank.figures,slvt_share.tcl)
+	$(call layout_check,slvt_llc_slice,CHECK_ODB=$(LAYOUT_TOP_ODB) PARTITION_FIGURES=$(LAYOUT_OUT)/slvt_llc_bank.figures,slvt_share.tcl)
+	$(call layout_check,hold_llc_bank,CHECK_ODB=$(LAYOUT_BANK_ODB),hold_buffers.tcl)
+	$(call layout_check,hold_llc_slice,CHECK_ODB=$(LAYOUT_TOP_ODB),hold_buffers.tcl)
+	$(call layout_check,floorplan_llc_bank_start,CHECK_ODB=$(LAYOUT_BANK_FLOORPLAN) CHECK_STAGE=start,floorplan_figures.tcl)
+	$(call layout_check,floorplan_llc_bank_final,CHECK_ODB=$(LAYOUT_BANK_ODB) CHECK_STAGE=final,floorplan_figures.tcl)
+	$(call layout_check,floorplan_llc_slice_final,CHECK_ODB=$(LAYOUT_TOP_ODB) CHECK_STAGE=final,floorplan_figures.tcl)
+	$(call layout_check,clock_trunk_llc_bank,CHECK_ODB=$(LAYOUT_BANK_ODB) $(BANK_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_OUT)/clock_trunk_llc_bank.txt,clock_trunk.tcl)
+	$(call layout_check,clock_trunk_llc_slice,CHECK_ODB=$(LAYOUT_TOP_ODB) $(TOP_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_OUT)/clock_trunk_llc_slice.txt,clock_trunk.tcl)
+	@if [ -s $(LAYOUT_OUT)/failed.txt ]; then echo "layout checks failed:"; cat $(LAYOUT_OUT)/failed.txt; exit 1; fi
+	@echo "layout checks: all passed"
+
+# arguments: case name, input database, edit script, environment of the edit
+define layout_derive
+	@cd $(LLC_ROOT) && env CASE_IN=$(2) CASE_OUT=$(LAYOUT_BAD)/$(1).odb $(4) $(LAYOUT_RUN) $(LAYOUT_CASES)/$(3) \
+		> $(LAYOUT_BAD)/$(1)_derive.log 2>&1 || { tail -5 $(LAYOUT_BAD)/$(1)_derive.log; exit 1; }
+endef
+
+# arguments: case name, environment, check script, expected exit status, pattern of the expected last line
+define layout_case
+	@cd $(LLC_ROOT) && env $(LAYOUT_ENV) $(2) $(LAYOUT_RUN) $(LAYOUT_CHECKS)/$(3) > $(LAYOUT_BAD)/$(1).log 2>&1; \
+	status=$$?; last=$$(tail -1 $(LAYOUT_BAD)/$(1).log); \
+	if [ $$status -eq $(4) ] && echo "$$last" | grep -q -E '$(5)'; then echo "$(1): exit $$status as expected: $$last"; \
+	else echo "$(1): exit $$status, not as expected: $$last" | tee -a $(LAYOUT_BAD)/unexpected.txt; fi
+endef
+
+signoff-layout-bad:
+	rm -rf $(LAYOUT_BAD) && mkdir -p $(LAYOUT_BAD) && touch $(LAYOUT_BAD)/unexpected.txt
+	$(call layout_derive,slvt_swap,$(LAYOUT_BANK_ODB),layout_slvt_swap.tcl)
+	$(call layout_derive,hold_rename,$(LAYOUT_BANK_ODB),layout_hold_rename.tcl)
+	$(call layout_derive,start_core,$(LAYOUT_BANK_FLOORPLAN),layout_start_core.tcl)
+	$(call layout_derive,channel_move,$(LAYOUT_TOP_ODB),layout_channel_move.tcl)
+	$(call layout_derive,trunk_clean,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=clean CASE_TRUNK_LAYER=M5)
+	$(call layout_derive,trunk_stray,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=stray CASE_TRUNK_LAYER=M5)
+	$(call layout_derive,trunk_unrouted,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=unrouted CASE_TRUNK_LAYER=M5)
+	$(call layout_derive,top_trunk_clean,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=clean CASE_TRUNK_LAYER=M6)
+	$(call layout_derive,top_trunk_stray,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=stray CASE_TRUNK_LAYER=M6)
+	$(call layout_case,slvt_swap,CHECK_ODB=$(LAYOUT_BAD)/slvt_swap.odb,slvt_share.tcl,1,^slvt_share_pct llc_bank [0-9.]+ limit 25 FAIL$$)
+	$(call layout_case,slvt_figures,CHECK_ODB=$(LAYOUT_TOP_ODB) \
+		PARTITION_FIGURES=$(LAYOUT_CASES)/layout_slvt_figures.txt,slvt_share.tcl,1,^slvt_share_pct whole unknown limit 25 FAIL$$)
+	$(call layout_case,hold_rename,CHECK_ODB=$(LAYOUT_BAD)/hold_rename.odb,hold_buffers.tcl,1,^hold_buffer_area_pct llc_bank [0-9.]+ limit 10 FAIL$$)
+	$(call layout_case,start_core,CHECK_ODB=$(LAYOUT_BAD)/start_core.odb \
+		CHECK_STAGE=start,floorplan_figures.tcl,1,^start_utilization_pct llc_bank [0-9.]+ plan 54 tolerance 2 FAIL$$)
+	$(call layout_case,channel_move,CHECK_ODB=$(LAYOUT_BAD)/channel_move.odb \
+		CHECK_STAGE=final,floorplan_figures.tcl,1,^floorplan llc_slice final FAIL$$)
+	@grep -q -E "^channel_um north [0-9.]+ between .* FAIL$$" $(LAYOUT_BAD)/channel_move.log || echo "channel_move: north channel not failed" >> $(LAYOUT_BAD)/unexpected.txt
+	@grep -q -E "^channel_um south [0-9.]+ between .* PASS$$" $(LAYOUT_BAD)/channel_move.log || echo "channel_move: south channel not passed" >> $(LAYOUT_BAD)/unexpected.txt
+	@grep -q -E "^aspect llc_slice [0-9.]+ limit 0.9 to 1.1 FAIL$$" $(LAYOUT_BAD)/channel_move.log || echo "channel_move: aspect not failed" >> $(LAYOUT_BAD)/unexpected.txt
+	$(call layout_case,trunk_clean,CHECK_ODB=$(LAYOUT_BAD)/trunk_clean.odb $(BANK_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_clean.txt,clock_trunk.tcl,0,off_segments 0 unrouted_nets 0 PASS$$)
+	$(call layout_case,trunk_stray,CHECK_ODB=$(LAYOUT_BAD)/trunk_stray.odb $(BANK_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_stray.txt,clock_trunk.tcl,1,off_segments 1 unrouted_nets 0 FAIL$$)
+	$(call layout_case,trunk_unrouted,CHECK_ODB=$(LAYOUT_BAD)/trunk_unrouted.odb $(BANK_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_unrouted.txt,clock_trunk.tcl,1,off_segments 0 unrouted_nets 1 FAIL$$)
+	$(call layout_case,top_trunk_clean,CHECK_ODB=$(LAYOUT_BAD)/top_trunk_clean.odb $(TOP_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_clean.txt,clock_trunk.tcl,0,off_segments 0 unrouted_nets 0 PASS$$)
+	$(call layout_case,top_trunk_stray,CHECK_ODB=$(LAYOUT_BAD)/top_trunk_stray.odb $(TOP_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_stray.txt,clock_trunk.tcl,1,off_segments 1 unrouted_nets 0 FAIL$$)
+	$(call layout_case,missing_slvt,CHECK_ODB=$(LAYOUT_BAD)/missing.odb,slvt_share.tcl,1,FAIL$$)
+	$(call layout_case,missing_hold,CHECK_ODB=$(LAYOUT_BAD)/missing.odb,hold_buffers.tcl,1,FAIL$$)
+	$(call layout_case,missing_floorplan,CHECK_ODB=$(LAYOUT_BAD)/missing.odb CHECK_STAGE=final,floorplan_figures.tcl,1,FAIL$$)
+	$(call layout_case,missing_trunk,CHECK_ODB=$(LAYOUT_BAD)/missing.odb $(BANK_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/missing.txt,clock_trunk.tcl,1,FAIL$$)
+	@if [ -s $(LAYOUT_BAD)/unexpected.txt ]; then echo "bad-input cases not as expected:"; cat $(LAYOUT_BAD)/unexpected.txt; exit 1; fi
+	@echo "bad-input cases: every check failed as expected"
