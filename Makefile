@@ -4,9 +4,12 @@ CI_OUT := build/ci
 
 include tools/flow.mk
 include tools/top_pnr.mk
+include tools/checks_timing.mk
+include tools/checks_layout.mk
+include tools/checks_sim.mk
 include model/model.mk
 
-.PHONY: all bench ci ci-flow ci-function ci-early-bank ci-early-top pictures clean
+.PHONY: all bench ci ci-flow ci-function ci-early-bank ci-early-top signoff pictures clean
 
 all: ci
 
@@ -30,7 +33,7 @@ ci:
 ci-flow: ci-bank-place ci-early-bank ci-early-top
 
 ci-function:
-	$(SIGNOFF) run signoff/llc_slice.toml -j 8 --only lock,design,bench,mutants --out $(CI_OUT)/slice_function
+	$(SIGNOFF) run signoff/llc_slice.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CI_OUT)/slice_function
 	$(SIGNOFF) run signoff/llc_bank.toml --only lock,design --out $(CI_OUT)/bank_function
 
 ci-early-bank: bank-place
@@ -41,8 +44,24 @@ ci-early-top: bank-place
 	$(MAKE) --no-print-directory bank-abstract top-synth
 	$(SIGNOFF) run signoff/llc_slice.toml -j $(NUM_CORES) --early $(TOP_NETLIST) --out $(CI_OUT)/top_early
 
+# sign-off from a clean checkout: the bank to its layout and views, the top on the routed bank's views, the
+# sign-off command on each level in every mode, then the project's own checks and their bad inputs; every
+# part runs, and the target fails if any part failed
+OWN_CHECKS := signoff-timing signoff-layout signoff-scan signoff-reset
+OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-sim-bad
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory bank-final || status=1; \
+	$(MAKE) --no-print-directory BANK_ABSTRACT_FROM=final top-final || status=1; \
+	$(SIGNOFF) run signoff/llc_bank.toml -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(NUM_CORES) || status=1; \
+	for target in $(OWN_CHECKS) $(OWN_BAD_CASES); do \
+		$(MAKE) --no-print-directory BANK_ABSTRACT_FROM=final $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
 clean:
-	rm -rf $(BUILD)/ci $(BUILD)/flow_bank $(BUILD)/flow_top $(BUILD)/model
+	rm -rf $(BUILD)/ci $(BUILD)/flow_bank $(BUILD)/flow_top $(BUILD)/model $(BUILD)/signoff_own
 
 # layout pictures for the documents, from the placed DEF of each level
 PICTURE_LEFS = $(PLATFORM_LEFS)
