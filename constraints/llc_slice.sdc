@@ -29,8 +29,8 @@ set_clock_uncertainty -hold 8 [get_clocks pclk]
 # clk and pclk crossings
 # the toggle handshakes and their two-stage synchronizers carry every crossing, so each path is bounded
 # by one clk period without clock latency, and hold is not checked across the asynchronous boundary
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
@@ -88,13 +88,23 @@ set_output_delay {*}$at_pclk -max 4000 $apb_outputs
 set_output_delay {*}$at_pclk -min 0 $apb_outputs
 
 # scan ports, timed in every mode against the shift clock edge
+# the last scan port carries the one chain of pclk flops, and is timed against pclk
 set scan_budget [expr {0.2 * $clk_period}]
-set scan_inputs [get_ports -quiet {scan_en scan_in*}]
-set scan_outputs [get_ports -quiet scan_out*]
-set_input_delay {*}$at_clk -max $scan_budget $scan_inputs
-set_input_delay {*}$at_clk -min 0 $scan_inputs
-set_output_delay {*}$at_clk -max $scan_budget $scan_outputs
-set_output_delay {*}$at_clk -min 0 $scan_outputs
+set pclk_chain [expr {[llength [get_ports -quiet scan_in*]] - 1}]
+set scan_inputs [list scan_en]
+set scan_outputs {}
+for {set bit 0} {$bit < $pclk_chain} {incr bit} {
+    lappend scan_inputs "scan_in\[$bit\]"
+    lappend scan_outputs "scan_out\[$bit\]"
+}
+set_input_delay {*}$at_clk -max $scan_budget [get_ports $scan_inputs]
+set_input_delay {*}$at_clk -min 0 [get_ports $scan_inputs]
+set_output_delay {*}$at_clk -max $scan_budget [get_ports $scan_outputs]
+set_output_delay {*}$at_clk -min 0 [get_ports $scan_outputs]
+set_input_delay {*}$at_pclk -max $scan_budget [get_ports "scan_in\[$pclk_chain\]"]
+set_input_delay {*}$at_pclk -min 0 [get_ports "scan_in\[$pclk_chain\]"]
+set_output_delay {*}$at_pclk -max $scan_budget [get_ports "scan_out\[$pclk_chain\]"]
+set_output_delay {*}$at_pclk -min 0 [get_ports "scan_out\[$pclk_chain\]"]
 
 # resets
 # rst_n and presetn are asserted asynchronously and released through synchronizers, so they carry a bound
