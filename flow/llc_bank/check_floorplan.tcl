@@ -116,12 +116,15 @@ for {set k 0} {$k < 4} {incr k} {
 }
 
 # tag and check macros in the strip, facing their columns
-# the macro placer lifts a macro by up to one pitch of its M4 pins to put them on tracks
+# the macro placer lifts a macro by up to one pitch of its M4 pins to put them on tracks, and the tag
+# macros stand higher by the set lift
 set track_lift [[[$block getTech] findLayer M4] getPitch]
-foreach master {fakeram7_64x256 fakeram7_256x32} {
+set tag_lift [expr {round($::env(LLC_TAG_LIFT) * [$block getDbUnitsPerMicron])}]
+foreach {master lift} [list fakeram7_64x256 $tag_lift fakeram7_256x32 0] {
     dict for {index inst} [dict get $macros $master] {
         set box [$inst getBBox]
-        if {[$box yMin] < [$core yMin] || [$box yMin] >= [$core yMin] + $track_lift || [$box yMax] > $strip_top} {
+        set low [expr {[$core yMin] + $lift}]
+        if {[$box yMin] < $low || [$box yMin] >= $low + $track_lift || [$box yMax] > $strip_top} {
             fail "[$inst getName] is not in the band-side strip"
         }
     }

@@ -31,6 +31,7 @@ export CORE_MARGIN = 1.08
 export LLC_STRIP_DEPTH = 50.22
 export LLC_DATA_ROW = 84
 export LLC_TAG_COLUMN = 42
+export LLC_TAG_LIFT = 2.7
 export LLC_META_COLUMN = 18
 export LLC_CHECK_COLUMN = 10
 export POST_FLOORPLAN_TCL = $(LLC_COMMON_FLOW)/scan_swap.tcl

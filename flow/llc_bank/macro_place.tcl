@@ -87,9 +87,11 @@ for {set k 0} {$k < 4} {incr k} {
 set column_centre [expr {$core_x + $edge + 3 * $data_width + 1.5 * $channel + $gap}]
 set tag_x [expr {$column_centre - $::env(LLC_TAG_COLUMN) / 2.0 - $tag_width}]
 set column_x [expr {$tag_x + $tag_width}]
-place_on_grid [lindex $tags 0] $tag_x $core_y MY
-place_on_grid [lindex $tags 1] [expr {$column_x + $::env(LLC_TAG_COLUMN)}] $core_y R0
-place_on_grid [lindex $tags 2] [expr {$column_x + $::env(LLC_TAG_COLUMN) + $tag_width + $::env(LLC_META_COLUMN)}] $core_y R0
+# the tag macros stand a little above the edge, so that the bus pins under their pin edges escape along it
+set tag_y [expr {$core_y + $::env(LLC_TAG_LIFT)}]
+place_on_grid [lindex $tags 0] $tag_x $tag_y MY
+place_on_grid [lindex $tags 1] [expr {$column_x + $::env(LLC_TAG_COLUMN)}] $tag_y R0
+place_on_grid [lindex $tags 2] [expr {$column_x + $::env(LLC_TAG_COLUMN) + $tag_width + $::env(LLC_META_COLUMN)}] $tag_y R0
 
 # check macros in two facing pairs at the east end of the strip
 set check_x [expr {$core_x + $core_width - $edge - 2 * (2 * $check_width + $::env(LLC_CHECK_COLUMN)) - 6.0}]
