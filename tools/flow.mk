@@ -125,7 +125,7 @@ PLATFORM_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	$(foreach macro,$(BANK_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
 CHECK_ENV = CORE_UTILIZATION=54 MAX_ROUTING_LAYER=M6 MACRO_ROWS_HALO_X=2 MACRO_ROWS_HALO_Y=2 \
-	LLC_STRIP_DEPTH=50.22 SCAN_CHAINS=16 SCAN_CHAIN_MIN=400 SCAN_CHAIN_MAX=700
+	LLC_STRIP_DEPTH=50.22 LLC_TAG_LIFT=2.7 SCAN_CHAINS=16 SCAN_CHAIN_MIN=400 SCAN_CHAIN_MAX=700
 BANK_DEF ?= $(BANK_RESULTS)/3_place.def
 
 # placed timing in func at the slow corner, the constraints as signoff reads them
