@@ -44,6 +44,7 @@
       "rtl/llc_ingress.v",
       "rtl/llc_miss_arbiter.v",
       "rtl/llc_miss_tracker.v",
+      "rtl/llc_pair_merge.v",
       "rtl/llc_partition_ctrl.v",
       "rtl/llc_read_select.v",
       "rtl/llc_reset_sync.v",

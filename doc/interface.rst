@@ -379,8 +379,10 @@ Order and collisions
      - VICTIM leaves ahead of the READ
    * - a READ or WRITE of a line just evicted dirty
      - its READ leaves after the VICTIM on the miss channel
-   * - responses of several banks in one cycle
-     - round robin among banks, order free
+   * - responses of several banks waiting at once
+     - within each pair of banks (0 and 2, 1 and 3) the bank that did not send last goes first, bank 0 or 1 after ``rst_n``. The pair of banks 0 and 2, the pair of banks 1 and 3 and REJECTED answers then take ``mesh_rsp`` in round robin in that order, starting after ``rst_n`` with banks 0 and 2
+   * - miss-channel messages of several banks waiting at once
+     - within each pair the bank that did not send last goes first, bank 0 or 1 after ``rst_n``, and the two pairs then alternate on ``mem_miss``, starting after ``rst_n`` with banks 0 and 2
    * - a REJECTED request and a served request to one line
      - order free
    * - a fill and a request in one bank in one cycle

@@ -104,9 +104,10 @@ is inserted at RRPV 2 and a hit sets 0. Ways waiting for a fill take no part
 in the victim choice or the aging. The victim's tag is replaced at once and
 marked as waiting, and an MSHR records the requester and the way. A dirty
 victim is read from the data macros and sent ahead of the miss through the
-bank's one FIFO, whose order is that of the lookups, and the miss arbiter
-keeps each bank's order. The fill writes the data macros, takes a tag slot
-to mark the line clean, and answers the requester from the fill buffer.
+bank's one FIFO, whose order is that of the lookups, and the miss merges and
+the miss arbiter keep each bank's order. The fill writes the data macros,
+takes a tag slot to mark the line clean, and answers the requester from the
+fill buffer.
 
 Hit pipeline
 ------------
@@ -145,8 +146,8 @@ Cycle 0 is the cycle of the ``mesh_req`` handshake. Hit data leaves in cycle
      - data pipeline
      - syndrome and correction, bank response register
    * - 8
-     - top crossbar
-     - 4:1 return crossbar, response register at the west edge
+     - top return path
+     - response merge of the bank's pair, return crossbar, response register at the west edge
    * - 9
      - top egress
      - ``mesh_rsp_valid`` with data
@@ -169,10 +170,14 @@ Top level
      - function
    * - ingress
      - request and write-data registers, header check, write pairing, bank steering, way-mask lookup, backpressure per bank
+   * - response merges
+     - ``u_rsp_merge_west`` (banks 0 and 2) and ``u_rsp_merge_east`` (banks 1 and 3), a skid for each bank and a 2:1 choice that alternates between the pair
    * - return crossbar
-     - round-robin 4:1 arbitration of bank responses and of REJECTED answers onto ``mesh_rsp``
+     - round-robin 3:1 arbitration of the two response merges and of REJECTED answers onto ``mesh_rsp``
+   * - miss merges
+     - ``u_miss_merge_west`` (banks 0 and 2) and ``u_miss_merge_east`` (banks 1 and 3), built like the response merges
    * - miss arbiter
-     - 4:1 arbitration of bank messages onto ``mem_miss``, keeping each bank's order, adding the header code
+     - alternating 2:1 arbitration of the two miss merges onto ``mem_miss``, adding the message count and the header code
    * - fill steering
      - checks the fill header and delivers the fill to the bank its miss ID names
    * - shadow tags
@@ -187,6 +192,16 @@ Top level
      - a sequencer that computes the next masks at each interval end
    * - APB registers
      - control, interval, masks, statistics, error logs and error injection, in the ``pclk`` domain
+
+Each merge is placed beside its bank pair, so only one response bus and one
+miss bus cross the band's midpoint. A merge passes a beat straight through
+while the bank's skid is empty and holds it in the skid otherwise, and the
+bank's ready is registered and low while its skid is full. The 2:1 choice
+comes from the merge's own registers and the two bank valids. The return
+crossbar and the miss arbiter at the far end send back only a taken signal,
+which updates the merge's registers and steers no data in that cycle. A
+beat's data therefore crosses the band once in a cycle, and control crosses
+it twice at most, as the merge's valid and the taken that answers it.
 
 The shadow-tag update is a second read-modify-write loop. The row of (ID,
 set) is read, the partial tag is found at a recency position, and the
@@ -305,9 +320,13 @@ script.
 The band's height is set by routing, because about 2,300 signals cross its
 midpoint on M4 and M6 (the write and fill buses east and west, the response
 and miss buses merged by half before they cross). The ingress, return
-crossbar and shadow tags are placed at the band's west end, the miss
-arbiter, fill steering and miss tracker at its east end, and the
-estimators, allocator and APB block in the middle under the north channel.
+crossbar, west response merge, west miss merge and shadow tags are placed at
+the band's west end, the miss arbiter, east response merge, east miss merge,
+fill steering and miss tracker at its east end, and the estimators,
+allocator and APB block in the middle under the north channel. The east
+response merge puts 530 signals across the midpoint (528 data bits, its
+valid and the taken that answers it) and the west miss merge 564 (561
+message bits, the bank bit, valid and taken).
 
 Each partition is about 280 x 225 um at a starting utilization of 54%,
 counting cells and macros over the core. A strip about 50 um deep along the

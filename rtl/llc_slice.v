@@ -63,6 +63,22 @@ module llc_slice (
   wire [15:0]   bank_miss_pid;
   wire [2047:0] bank_miss_data;
 
+  // bank pairs merged before the band's midpoint
+  wire          rsp_west_valid;
+  wire          rsp_west_taken;
+  wire [527:0]  rsp_west_data;
+  wire          rsp_east_valid;
+  wire          rsp_east_taken;
+  wire [527:0]  rsp_east_data;
+  wire          miss_west_valid;
+  wire          miss_west_taken;
+  wire          miss_west_bank;
+  wire [560:0]  miss_west_message;
+  wire          miss_east_valid;
+  wire          miss_east_taken;
+  wire          miss_east_bank;
+  wire [560:0]  miss_east_message;
+
   // fills to the banks
   wire [3:0]    bank_fill_valid;
   wire [3:0]    bank_fill_ready;
@@ -175,36 +191,105 @@ module llc_slice (
     .header_err_raw   (header_err_raw)
   );
 
+  llc_pair_merge #(
+    .WIDTH(528)
+  ) u_rsp_merge_west (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .bank_valid  ({bank_rsp_valid[2], bank_rsp_valid[0]}),
+    .bank_ready  ({bank_rsp_ready[2], bank_rsp_ready[0]}),
+    .bank_data   ({bank_rsp_txn[41:28], bank_rsp_status[5:4], bank_rsp_data[1535:1024],
+                   bank_rsp_txn[13:0], bank_rsp_status[1:0], bank_rsp_data[511:0]}),
+    .merge_valid (rsp_west_valid),
+    .merge_bank  (),
+    .merge_data  (rsp_west_data),
+    .merge_taken (rsp_west_taken)
+  );
+
   llc_return_xbar u_return_xbar (
-    .clk             (clk),
-    .rst_n           (clk_rst_n),
-    .scan_en         (scan_en),
-    .bank_rsp_valid  (bank_rsp_valid),
-    .bank_rsp_ready  (bank_rsp_ready),
-    .bank_rsp_data   (bank_rsp_data),
-    .bank_rsp_status (bank_rsp_status),
-    .bank_rsp_txn    (bank_rsp_txn),
-    .reject_valid    (reject_valid),
-    .reject_taken    (reject_taken),
-    .reject_txn      (reject_txn),
-    .mesh_rsp_valid  (mesh_rsp_valid),
-    .mesh_rsp_ready  (mesh_rsp_ready),
-    .mesh_rsp_data   (mesh_rsp_data)
+    .clk            (clk),
+    .rst_n          (clk_rst_n),
+    .scan_en        (scan_en),
+    .west_valid     (rsp_west_valid),
+    .west_taken     (rsp_west_taken),
+    .west_data      (rsp_west_data),
+    .east_valid     (rsp_east_valid),
+    .east_taken     (rsp_east_taken),
+    .east_data      (rsp_east_data),
+    .reject_valid   (reject_valid),
+    .reject_taken   (reject_taken),
+    .reject_txn     (reject_txn),
+    .mesh_rsp_valid (mesh_rsp_valid),
+    .mesh_rsp_ready (mesh_rsp_ready),
+    .mesh_rsp_data  (mesh_rsp_data)
+  );
+
+  llc_pair_merge #(
+    .WIDTH(561)
+  ) u_miss_merge_west (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .bank_valid  ({bank_miss_valid[2], bank_miss_valid[0]}),
+    .bank_ready  ({bank_miss_ready[2], bank_miss_ready[0]}),
+    .bank_data   ({bank_miss_data[1535:1024], bank_miss_pid[11:8], bank_miss_mshr[11:8], bank_miss_line[113:76],
+                   bank_miss_poison[2], bank_miss_kind[5:4],
+                   bank_miss_data[511:0], bank_miss_pid[3:0], bank_miss_mshr[3:0], bank_miss_line[37:0],
+                   bank_miss_poison[0], bank_miss_kind[1:0]}),
+    .merge_valid (miss_west_valid),
+    .merge_bank  (miss_west_bank),
+    .merge_data  (miss_west_message),
+    .merge_taken (miss_west_taken)
   );
 
   // east end
+  llc_pair_merge #(
+    .WIDTH(528)
+  ) u_rsp_merge_east (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .bank_valid  ({bank_rsp_valid[3], bank_rsp_valid[1]}),
+    .bank_ready  ({bank_rsp_ready[3], bank_rsp_ready[1]}),
+    .bank_data   ({bank_rsp_txn[55:42], bank_rsp_status[7:6], bank_rsp_data[2047:1536],
+                   bank_rsp_txn[27:14], bank_rsp_status[3:2], bank_rsp_data[1023:512]}),
+    .merge_valid (rsp_east_valid),
+    .merge_bank  (),
+    .merge_data  (rsp_east_data),
+    .merge_taken (rsp_east_taken)
+  );
+
+  llc_pair_merge #(
+    .WIDTH(561)
+  ) u_miss_merge_east (
+    .clk         (clk),
+    .rst_n       (clk_rst_n),
+    .scan_en     (scan_en),
+    .bank_valid  ({bank_miss_valid[3], bank_miss_valid[1]}),
+    .bank_ready  ({bank_miss_ready[3], bank_miss_ready[1]}),
+    .bank_data   ({bank_miss_data[2047:1536], bank_miss_pid[15:12], bank_miss_mshr[15:12], bank_miss_line[151:114],
+                   bank_miss_poison[3], bank_miss_kind[7:6],
+                   bank_miss_data[1023:512], bank_miss_pid[7:4], bank_miss_mshr[7:4], bank_miss_line[75:38],
+                   bank_miss_poison[1], bank_miss_kind[3:2]}),
+    .merge_valid (miss_east_valid),
+    .merge_bank  (miss_east_bank),
+    .merge_data  (miss_east_message),
+    .merge_taken (miss_east_taken)
+  );
+
   llc_miss_arbiter u_miss_arbiter (
     .clk              (clk),
     .rst_n            (clk_rst_n),
     .scan_en          (scan_en),
-    .bank_miss_valid  (bank_miss_valid),
-    .bank_miss_ready  (bank_miss_ready),
-    .bank_miss_kind   (bank_miss_kind),
-    .bank_miss_poison (bank_miss_poison),
-    .bank_miss_line   (bank_miss_line),
-    .bank_miss_mshr   (bank_miss_mshr),
-    .bank_miss_pid    (bank_miss_pid),
-    .bank_miss_data   (bank_miss_data),
+    .west_valid       (miss_west_valid),
+    .west_taken       (miss_west_taken),
+    .west_bank        (miss_west_bank),
+    .west_message     (miss_west_message),
+    .east_valid       (miss_east_valid),
+    .east_taken       (miss_east_taken),
+    .east_bank        (miss_east_bank),
+    .east_message     (miss_east_message),
     .mem_miss_valid   (mem_miss_valid),
     .mem_miss_ready   (mem_miss_ready),
     .mem_miss_data    (mem_miss_data),

@@ -1487,8 +1487,65 @@ module llc_slice_tb;
       idle_end = $realtime;
       $display("FIGURE idle_start_ns %0.1f", idle_start);
       $display("FIGURE idle_end_ns %0.1f", idle_end);
+
+      // pair and crossbar order
+      response_order(0, 2, working);
+      response_order(3, 1, working);
+      response_order(1, 2, working);
+      miss_order(2, 0);
+      miss_order(1, 3);
+      miss_order(0, 3);
+
       if (requests_accepted == 0 || messages_seen == 0)
         check_fail("the workload made no traffic");
+    endtask
+
+    // two banks get two requests each while the channel is held, so that beats of both banks wait at once. Each pair
+    // and the crossbar must then serve the bank that did not go last.
+    task response_order(int first_bank, int second_bank, addr_t working [4][$]);
+      int txn [4];
+      int banks [4];
+      banks = '{first_bank, second_bank, first_bank, second_bank};
+      response_ready_rate = 0;
+      clocks(2);
+      for (int i = 0; i < 4; i++)
+        issue(OP_READ, working[banks[i]][i], 4'(i), txn[i]);
+      clocks(40);
+      response_ready_rate = 100;
+      for (int i = 0; i < 4; i++)
+        wait_response(txn[i]);
+      for (int i = 1; i < 4; i++)
+        if (response_cycle_of[txn[i]] <= response_cycle_of[txn[i - 1]])
+          check_fail($sformatf("held responses of banks %0d and %0d: beat %0d of bank %0d left in cycle %0d, not after beat %0d",
+                               first_bank, second_bank, i, banks[i], response_cycle_of[txn[i]], i - 1));
+      wait_quiet(8);
+    endtask
+
+    task miss_order(int first_bank, int second_bank);
+      int txn [4];
+      int banks [4];
+      addr_t lines [4];
+      int position [4];
+      banks = '{first_bank, second_bank, first_bank, second_bank};
+      miss_ready_rate = 0;
+      clocks(2);
+      for (int i = 0; i < 4; i++) begin
+        lines[i] = line_at(banks[i], 8 + i, 32'hB000 + 32'h10 * first_bank + second_bank);
+        issue(OP_READ, lines[i], 4'(i), txn[i]);
+      end
+      clocks(40);
+      miss_ready_rate = 100;
+      for (int i = 0; i < 4; i++)
+        wait_message(lines[i], KIND_READ);
+      for (int i = 0; i < 4; i++)
+        position[i] = message_index(lines[i], KIND_READ, 0);
+      for (int i = 1; i < 4; i++)
+        if (position[i] <= position[i - 1])
+          check_fail($sformatf("held misses of banks %0d and %0d: READ %0d of bank %0d left before READ %0d",
+                               first_bank, second_bank, i, banks[i], i - 1));
+      for (int i = 0; i < 4; i++)
+        wait_response(txn[i]);
+      wait_quiet(8);
     endtask
 
     // victims and read-back
