@@ -106,6 +106,14 @@ set_input_delay {*}$at_pclk -min 0 [get_ports "scan_in\[$pclk_chain\]"]
 set_output_delay {*}$at_pclk -max $scan_budget [get_ports "scan_out\[$pclk_chain\]"]
 set_output_delay {*}$at_pclk -min 0 [get_ports "scan_out\[$pclk_chain\]"]
 
+# in the functional modes scan_en holds every scan multiplexer and clock-gate test enable at 0, so a scan
+# input never reaches a register's data or a port's value; setup from and to the scan ports is false there,
+# and hold stays checked (the scan trace proves that every scan flop and gate takes scan_en)
+if {!$shift} {
+    set_false_path -setup -from [get_ports -quiet scan_in*]
+    set_false_path -setup -to [get_ports -quiet scan_out*]
+}
+
 # resets
 # rst_n and presetn are asserted asynchronously and released through synchronizers, so they carry a bound
 # of one period of their own clock without latency and no hold check

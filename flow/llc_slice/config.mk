@@ -75,6 +75,8 @@ export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
 	-root_buf $(CTS_ROOT_BUF) -max_skew 50
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+# median register clock arrival inside the routed bank from its clock pin, slow corner without derates
+export LLC_BANK_LATENCY = 347
 export SKIP_CTS_REPAIR_TIMING = 1
 export LLC_SDC_FILE = $(PROJECT_DIR)/constraints/llc_slice.sdc
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl

@@ -11,6 +11,7 @@ foreach inst [$block getInsts] {
     set iterm [$inst findITerm clk]
     if { [$iterm getNet] != "NULL" } {
       puts "[$inst getName]/clk taken off [[$iterm getNet] getName]"
+      set ::partition_clock_net [[$iterm getNet] getName]
       $iterm disconnect
       incr taken
     }

@@ -11,6 +11,10 @@ proc read_constraints {mode role} {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 
+# the top's tree brought level with the banks', read without derates as the insertion delay is
+read_constraints func slow
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # setup with both scan controls at 0
 read_constraints func slow
 repair_timing_helper -setup

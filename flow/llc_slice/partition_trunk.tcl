@@ -1,8 +1,8 @@
 source [file join [file dirname [info script]] geometry.tcl]
 
 # trunk from the clk pin down the north channel to a root at the band's middle, then along the band to a
-# buffer between each pair of partition clock pins
-set buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
+# buffer between each pair of partition clock pins, in the fewest stages that keep the clock slew
+set buffer_master [$db findMaster BUFx16f_ASAP7_75t_L]
 set clock_port [$block findBTerm clk]
 set port_box [$clock_port getBBox]
 set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu }]
@@ -48,19 +48,16 @@ foreach inst [$block getInsts] {
   }
 }
 
-# north channel, its end rows and both repeater stations, then the band's middle
+# the north channel's end rows and its repeater station nearer the band, then the band's middle
 set band_middle [expr { ($band_bottom + $band_top) / 2.0 }]
 set net [$clock_port getNet]
 set net [trunk_buffer clk_trunk_entry $channel_middle [expr { $zone_top - 4 * $row_height }] $net]
-set station_index 0
-foreach station [lsort -real -decreasing -index 0 $stations(north)] {
-  set station_y [expr { ([lindex $station 0] + [lindex $station 1]) / 2.0 }]
-  set net [trunk_buffer clk_trunk_station$station_index $channel_middle $station_y $net]
-  incr station_index
-}
-set root_net [trunk_buffer clk_trunk_root $channel_middle $band_middle $net]
+set station [lindex [lsort -real -increasing -index 0 $stations(north)] 0]
+set station_y [expr { ([lindex $station 0] + [lindex $station 1]) / 2.0 }]
+set net [trunk_buffer clk_trunk_station $channel_middle $station_y $net]
+set station_net $net
 
-# one branch a side, ending between the side's two partition pins
+# a root buffer for each side at the band's middle, and one buffer between the side's two partition pins
 foreach side { west east } {
   set pins {}
   set pin_x 0.0
@@ -75,9 +72,8 @@ foreach side { west east } {
   if { [llength $pins] != 2 } {
     utl::error FLW 863 "expected two partition clock pins on the $side side, found [llength $pins]"
   }
-  set middle_x [expr { ($channel_middle + $pin_x) / 2.0 }]
-  set net [trunk_buffer clk_trunk_${side}_middle $middle_x $band_middle $root_net]
-  set net [trunk_buffer clk_trunk_${side}_end $pin_x $band_middle $net]
+  set net [trunk_buffer clk_trunk_${side}_root $channel_middle $band_middle $station_net]
+  set net [trunk_buffer clk_trunk_${side} $pin_x $band_middle $net]
   foreach iterm $pins {
     $iterm connect $net
   }
