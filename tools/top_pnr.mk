@@ -61,7 +61,7 @@ top-report: top-place
 
 # clock tree with the top's repair hook, then its timing in func at both corners
 top-cts: top-place
-	$(call top_stage,cts,$(TOP_CONFIG) $(addprefix $(LLC_ROOT)/flow/llc_slice/,cts_prepare.tcl partition_trunk.tcl cts_repair.tcl),$(TOP_STAMPS)/place.key,\
+	$(call top_stage,cts,$(TOP_CONFIG) $(addprefix $(LLC_ROOT)/flow/llc_slice/,cts_prepare.tcl partition_trunk.tcl clock_balance.tcl cts_repair.tcl),$(TOP_STAMPS)/place.key,\
 		$(TOP_ORFS_MAKE) do-cts)
 	cd $(LLC_ROOT) && env $(TOP_REPORT_ENV) REPORT_ODB=$(TOP_RESULTS)/4_cts.odb REPORT_LIBS="$(TOP_SS_LIBS)" \
 		SIGNOFF_ROLE=slow $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit $(LLC_ROOT)/flow/llc_slice/report_cts.tcl \
