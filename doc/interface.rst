@@ -271,9 +271,9 @@ return in the order the requests were accepted, and each READ returns the
 data of the latest WRITE to that line accepted before it, or the memory's
 copy where there was none.
 
-A READ hit leaves ``mesh_rsp_valid`` high 9 cycles after the cycle in which
+A READ hit leaves ``mesh_rsp_valid`` high 10 cycles after the cycle in which
 its request transferred, when no other request or fill uses its bank or the
-return path and ``mesh_rsp_ready`` is high. The limit is 10 cycles.
+return path and ``mesh_rsp_ready`` is high. This is also the limit.
 
 CORRECTED means that one bit of the stored line was corrected on the way
 out. The stored copy keeps its error until the line is written again.

@@ -10,9 +10,10 @@ Each channel between the top and a bank is a valid/ready channel in which
 both ``valid`` and ``ready`` are register outputs. A beat transfers in a
 cycle in which both are high. The receiver computes ``ready`` from its own
 next state, so a high ``ready`` always means that a beat can be taken in
-that cycle. The top's response and miss receivers are skid buffers that
-pass a beat straight through when empty, which keeps the hit latency at
-nine cycles.
+that cycle. The top's response and miss receivers are the pair merges.
+Their skid buffers pass a beat straight through when empty into the merge's
+output register, where a hit beat spends one cycle, so the hit latency is ten
+cycles.
 
 .. list-table::
    :header-rows: 1

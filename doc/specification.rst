@@ -113,7 +113,7 @@ Hit pipeline
 ------------
 
 Cycle 0 is the cycle of the ``mesh_req`` handshake. Hit data leaves in cycle
-9, one cycle inside the limit of 10.
+10, which is the limit.
 
 .. list-table::
    :header-rows: 1
@@ -146,9 +146,12 @@ Cycle 0 is the cycle of the ``mesh_req`` handshake. Hit data leaves in cycle
      - data pipeline
      - syndrome and correction, bank response register
    * - 8
-     - top return path
-     - response merge of the bank's pair, return crossbar, response register at the west edge
+     - response merge
+     - 2:1 choice of the bank's pair, merge output register beside the pair
    * - 9
+     - return crossbar
+     - band crossing, 3:1 choice, response register at the west edge
+   * - 10
      - top egress
      - ``mesh_rsp_valid`` with data
 
@@ -171,13 +174,13 @@ Top level
    * - ingress
      - request and write-data registers, header check, write pairing, bank steering, way-mask lookup, backpressure per bank
    * - response merges
-     - ``u_rsp_merge_west`` (banks 0 and 2) and ``u_rsp_merge_east`` (banks 1 and 3), a skid for each bank and a 2:1 choice that alternates between the pair
+     - ``u_rsp_merge_west`` (banks 0 and 2) and ``u_rsp_merge_east`` (banks 1 and 3), a skid for each bank, a 2:1 choice that alternates between the pair and an output register
    * - return crossbar
-     - round-robin 3:1 arbitration of the two response merges and of REJECTED answers onto ``mesh_rsp``
+     - a skid for each response merge and round-robin 3:1 arbitration of the two merges and of REJECTED answers onto ``mesh_rsp``
    * - miss merges
      - ``u_miss_merge_west`` (banks 0 and 2) and ``u_miss_merge_east`` (banks 1 and 3), built like the response merges
    * - miss arbiter
-     - alternating 2:1 arbitration of the two miss merges onto ``mem_miss``, adding the message count and the header code
+     - a skid for each miss merge and alternating 2:1 arbitration of the two merges onto ``mem_miss``, adding the message count and the header code
    * - fill steering
      - checks the fill header and delivers the fill to the bank its miss ID names
    * - shadow tags
@@ -194,14 +197,40 @@ Top level
      - control, interval, masks, statistics, error logs and error injection, in the ``pclk`` domain
 
 Each merge is placed beside its bank pair, so only one response bus and one
-miss bus cross the band's midpoint. A merge passes a beat straight through
-while the bank's skid is empty and holds it in the skid otherwise, and the
-bank's ready is registered and low while its skid is full. The 2:1 choice
-comes from the merge's own registers and the two bank valids. The return
-crossbar and the miss arbiter at the far end send back only a taken signal,
-which updates the merge's registers and steers no data in that cycle. A
-beat's data therefore crosses the band once in a cycle, and control crosses
-it twice at most, as the merge's valid and the taken that answers it.
+miss bus cross the band's midpoint. Every signal that crosses the band's
+middle leaves a register and arrives at logic of one level before a
+register.
+
+A merge passes a bank's beat straight through while that bank's skid is
+empty and holds it in the skid otherwise, and the bank's ready is registered
+and low while its skid is full. The 2:1 choice comes from the merge's own
+registers and the two bank valids, and the chosen beat is loaded into the
+merge's output register (valid, bank bit and data). The register's bank bit
+is also the bank that sent last. The channel from that register to the far
+end is built like a bank port. The return crossbar and the miss arbiter hold
+a one-entry skid for each merge that passes a beat straight through when
+empty, and their ready to the merge is a register computed from their own
+next state. The merge's output register is therefore freed by a registered
+ready and never by a grant made across the band in the same cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - crosses the band from a register
+     - logic after the crossing, before a register
+   * - response, merge to return crossbar
+     - valid and 528 data bits from the merge's output register, ready from the crossbar's skid state
+     - the crossbar's skid-or-direct select and the 3:1 choice among the two pairs and REJECTED answers, from its own last grant and the arriving valids, into ``mesh_rsp``. The ready goes into the merge's output and skid control
+   * - miss, merge to miss arbiter
+     - valid, bank bit and 561 message bits from the merge's output register, ready from the arbiter's skid state
+     - the arbiter's skid-or-direct select, the message count and header code, and the 2:1 choice from its own last pair and the arriving valids, into ``mem_miss``. The ready goes into the merge's output and skid control
+
+A beat that finds nothing waiting spends one cycle in the merge's output
+register, so the return path from a bank's response register to the
+``mesh_rsp`` register takes two cycles. A merge and a far-end skid pass the
+beats of one bank in arrival order, so the merges and the miss arbiter keep
+each bank's order.
 
 The shadow-tag update is a second read-modify-write loop. The row of (ID,
 set) is read, the partial tag is found at a recency position, and the
@@ -325,8 +354,8 @@ the band's west end, the miss arbiter, east response merge, east miss merge,
 fill steering and miss tracker at its east end, and the estimators,
 allocator and APB block in the middle under the north channel. The east
 response merge puts 530 signals across the midpoint (528 data bits, its
-valid and the taken that answers it) and the west miss merge 564 (561
-message bits, the bank bit, valid and taken).
+valid and the crossbar's ready) and the west miss merge 564 (561 message
+bits, the bank bit, valid and the arbiter's ready).
 
 Each partition is about 280 x 225 um at a starting utilization of 54%,
 counting cells and macros over the core. A strip about 50 um deep along the

@@ -9,57 +9,71 @@ module llc_pair_merge #(
   output reg  [1:0]         bank_ready,
   input  wire [2*WIDTH-1:0] bank_data,
 
-  output wire               merge_valid,
-  output wire               merge_bank,
-  output reg  [WIDTH-1:0]   merge_data,
-  input  wire               merge_taken
+  output reg                merge_valid,
+  input  wire               merge_ready,
+  output reg                merge_bank,
+  output reg  [WIDTH-1:0]   merge_data
 );
 
   reg  [1:0]       skid_valid;
-  reg              last_bank;
   wire [WIDTH-1:0] skid [0:1];
 
   wire [1:0] arrive = bank_valid & bank_ready;
   wire [1:0] request = skid_valid | arrive;
 
-  // the choice comes from this unit's own registers and the local bank valids. The far end's taken only
-  // updates registers, so no select on the data path waits for a decision made across the band.
+  // merge_bank doubles as the last bank sent, so the choice needs only local registers and the bank valids
   wire [1:0] choose;
 
-  assign choose[0] = request[0] & (~request[1] | last_bank);
-  assign choose[1] = request[1] & (~request[0] | ~last_bank);
+  assign choose[0] = request[0] & (~request[1] | merge_bank);
+  assign choose[1] = request[1] & (~request[0] | ~merge_bank);
 
-  assign merge_valid = |request;
-  assign merge_bank = choose[1];
+  // merge_ready is a register at the far end, so the output register is freed without a decision made across the band
+  wire output_free = ~merge_valid | merge_ready;
+  wire output_load = output_free & (|request);
+  wire [1:0] taken = choose & {2{output_free}};
+  wire [1:0] skid_valid_next = request & ~taken;
 
-  // one and-or level over skids and direct beats
+  // skid or direct beat
+  reg [WIDTH-1:0] selected;
   integer i;
 
   always @(*) begin
-    merge_data = {WIDTH{1'b0}};
+    selected = {WIDTH{1'b0}};
     for (i = 0; i < 2; i = i + 1) begin
-      merge_data = merge_data | (bank_data[WIDTH*i +: WIDTH] & {WIDTH{choose[i] & ~skid_valid[i]}});
-      merge_data = merge_data | (skid[i] & {WIDTH{choose[i] & skid_valid[i]}});
+      selected = selected | (bank_data[WIDTH*i +: WIDTH] & {WIDTH{choose[i] & ~skid_valid[i]}});
+      selected = selected | (skid[i] & {WIDTH{choose[i] & skid_valid[i]}});
     end
   end
-
-  wire [1:0] taken = choose & {2{merge_taken}};
-  wire [1:0] skid_valid_next = request & ~taken;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       skid_valid <= 2'd0;
       bank_ready <= 2'd0;
-      last_bank <= 1'b1;
+      merge_valid <= 1'b0;
+      merge_bank <= 1'b1;
     end else begin
       skid_valid <= skid_valid_next;
       bank_ready <= ~skid_valid_next;
-      if (merge_taken)
-        last_bank <= choose[1];
+      merge_valid <= ~output_free | (|request);
+      if (output_load)
+        merge_bank <= choose[1];
     end
   end
 
-  // a skid loads on every arrival, so its enable does not wait for the far end's taken
+  // output register
+  wire output_clk;
+
+  llc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always @(posedge output_clk)
+    merge_data <= selected;
+
+  // a skid loads on every arrival, so its enable does not wait for the output register
   genvar b;
 
   generate

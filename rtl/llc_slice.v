@@ -65,17 +65,17 @@ module llc_slice (
 
   // bank pairs merged before the band's midpoint
   wire          rsp_west_valid;
-  wire          rsp_west_taken;
+  wire          rsp_west_ready;
   wire [527:0]  rsp_west_data;
   wire          rsp_east_valid;
-  wire          rsp_east_taken;
+  wire          rsp_east_ready;
   wire [527:0]  rsp_east_data;
   wire          miss_west_valid;
-  wire          miss_west_taken;
+  wire          miss_west_ready;
   wire          miss_west_bank;
   wire [560:0]  miss_west_message;
   wire          miss_east_valid;
-  wire          miss_east_taken;
+  wire          miss_east_ready;
   wire          miss_east_bank;
   wire [560:0]  miss_east_message;
 
@@ -202,9 +202,9 @@ module llc_slice (
     .bank_data   ({bank_rsp_txn[41:28], bank_rsp_status[5:4], bank_rsp_data[1535:1024],
                    bank_rsp_txn[13:0], bank_rsp_status[1:0], bank_rsp_data[511:0]}),
     .merge_valid (rsp_west_valid),
+    .merge_ready (rsp_west_ready),
     .merge_bank  (),
-    .merge_data  (rsp_west_data),
-    .merge_taken (rsp_west_taken)
+    .merge_data  (rsp_west_data)
   );
 
   llc_return_xbar u_return_xbar (
@@ -212,10 +212,10 @@ module llc_slice (
     .rst_n          (clk_rst_n),
     .scan_en        (scan_en),
     .west_valid     (rsp_west_valid),
-    .west_taken     (rsp_west_taken),
+    .west_ready     (rsp_west_ready),
     .west_data      (rsp_west_data),
     .east_valid     (rsp_east_valid),
-    .east_taken     (rsp_east_taken),
+    .east_ready     (rsp_east_ready),
     .east_data      (rsp_east_data),
     .reject_valid   (reject_valid),
     .reject_taken   (reject_taken),
@@ -238,9 +238,9 @@ module llc_slice (
                    bank_miss_data[511:0], bank_miss_pid[3:0], bank_miss_mshr[3:0], bank_miss_line[37:0],
                    bank_miss_poison[0], bank_miss_kind[1:0]}),
     .merge_valid (miss_west_valid),
+    .merge_ready (miss_west_ready),
     .merge_bank  (miss_west_bank),
-    .merge_data  (miss_west_message),
-    .merge_taken (miss_west_taken)
+    .merge_data  (miss_west_message)
   );
 
   // east end
@@ -255,9 +255,9 @@ module llc_slice (
     .bank_data   ({bank_rsp_txn[55:42], bank_rsp_status[7:6], bank_rsp_data[2047:1536],
                    bank_rsp_txn[27:14], bank_rsp_status[3:2], bank_rsp_data[1023:512]}),
     .merge_valid (rsp_east_valid),
+    .merge_ready (rsp_east_ready),
     .merge_bank  (),
-    .merge_data  (rsp_east_data),
-    .merge_taken (rsp_east_taken)
+    .merge_data  (rsp_east_data)
   );
 
   llc_pair_merge #(
@@ -273,9 +273,9 @@ module llc_slice (
                    bank_miss_data[1023:512], bank_miss_pid[7:4], bank_miss_mshr[7:4], bank_miss_line[75:38],
                    bank_miss_poison[1], bank_miss_kind[3:2]}),
     .merge_valid (miss_east_valid),
+    .merge_ready (miss_east_ready),
     .merge_bank  (miss_east_bank),
-    .merge_data  (miss_east_message),
-    .merge_taken (miss_east_taken)
+    .merge_data  (miss_east_message)
   );
 
   llc_miss_arbiter u_miss_arbiter (
@@ -283,11 +283,11 @@ module llc_slice (
     .rst_n            (clk_rst_n),
     .scan_en          (scan_en),
     .west_valid       (miss_west_valid),
-    .west_taken       (miss_west_taken),
+    .west_ready       (miss_west_ready),
     .west_bank        (miss_west_bank),
     .west_message     (miss_west_message),
     .east_valid       (miss_east_valid),
-    .east_taken       (miss_east_taken),
+    .east_ready       (miss_east_ready),
     .east_bank        (miss_east_bank),
     .east_message     (miss_east_message),
     .mem_miss_valid   (mem_miss_valid),

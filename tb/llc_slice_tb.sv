@@ -1495,6 +1495,8 @@ module llc_slice_tb;
       miss_order(2, 0);
       miss_order(1, 3);
       miss_order(0, 3);
+      for (int b = 0; b < 4; b++)
+        miss_hold(b);
 
       if (requests_accepted == 0 || messages_seen == 0)
         check_fail("the workload made no traffic");
@@ -1544,6 +1546,28 @@ module llc_slice_tb;
           check_fail($sformatf("held misses of banks %0d and %0d: READ %0d of bank %0d left before READ %0d",
                                first_bank, second_bank, i, banks[i], i - 1));
       for (int i = 0; i < 4; i++)
+        wait_response(txn[i]);
+      wait_quiet(8);
+    endtask
+
+    // eight READ misses of one bank while mem_miss is held fill the miss arbiter's skid, the merge's output register
+    // and the bank's skid in the merge. They drain against a random mem_miss_ready, so the bank's miss output must
+    // hold a valid beat while its ready falls.
+    task miss_hold(int bank);
+      int txn [8];
+      addr_t lines [8];
+      miss_ready_rate = 0;
+      clocks(2);
+      for (int i = 0; i < 8; i++) begin
+        lines[i] = line_at(bank, 16 + i, 32'hC000 + 32'h10 * bank);
+        issue(OP_READ, lines[i], 4'(i), txn[i]);
+      end
+      clocks(60);
+      miss_ready_rate = 50;
+      for (int i = 0; i < 8; i++)
+        wait_message(lines[i], KIND_READ);
+      miss_ready_rate = 100;
+      for (int i = 0; i < 8; i++)
         wait_response(txn[i]);
       wait_quiet(8);
     endtask
