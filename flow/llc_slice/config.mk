@@ -35,7 +35,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
                         $(BANK_ABSTRACT_DIR)/llc_bank_fast.lib
 
 # floorplan
-export LLC_BAND_HEIGHT = 120
+export LLC_BAND_HEIGHT = 140
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
@@ -90,3 +90,4 @@ export HOLD_SLACK_MARGIN = 10
 # detailed route and the final views, with the partition's layout merged in
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/../common/route_finish.tcl
 export ADDITIONAL_GDS = $(BANK_LAYOUT_DIR)/llc_bank.gds
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl

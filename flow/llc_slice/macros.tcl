@@ -27,7 +27,7 @@ place_fixed $south_west 0 0 MX
 place_fixed $south_east $channel_right 0 MX
 
 # shadow tags in one row at mid-height of the band under the north channel, so that they close M1-M4 over
-# 47 of its 120 um and leave the west end, where the mesh pins, ingress and crossbar meet, open
+# 47 um of its height and leave the west end, where the mesh pins, ingress and crossbar meet, open
 set tag_macros [instances_of fakeram7_64x256]
 set counter_macros [instances_of fakeram7_256x32]
 if { [llength $tag_macros] != 4 || [llength $counter_macros] != 1 } {
@@ -40,10 +40,13 @@ set counter_master [$db findMaster fakeram7_256x32]
 set counter_width [expr { [$counter_master getWidth] / double($dbu) }]
 set counter_height [expr { [$counter_master getHeight] / double($dbu) }]
 
-set column_width 30.0
+# each column takes the pins of two macros, about 1,040, and the shadow-tag logic, as wide as the bank's
+# tag column; the counters stand beyond the row, facing east into the open band
+set column_width 44.0
 set back_gap 2.16
+set counter_gap 4.32
 set pair_width [expr { 2 * $tag_width + $column_width }]
-set row_width [expr { 2 * $pair_width + $back_gap }]
+set row_width [expr { 2 * $pair_width + $back_gap + $counter_gap + $counter_width }]
 set row_left [expr { round(($channel_middle - $row_width / 2) / $site_width) * $site_width }]
 set row_y [expr { round(($band_bottom + ($band_height - $tag_height) / 2) / $row_height) * $row_height }]
 
@@ -56,11 +59,11 @@ foreach pair $pairs {
   place_fixed $east [expr { $left + $tag_width + $column_width }] $row_y R0
 }
 
-# hit-position counters stand in the east pair's column, next to the middle units that read them
+# hit-position counters at the east end of the row, mirrored so that their pins face the open band
 set east_pair_left [lindex $pairs 1 2]
-set counter_x [expr { $east_pair_left + $tag_width + ($column_width - $counter_width) / 2.0 }]
-set counter_y [expr { $band_bottom + ($band_height - $counter_height) / 2.0 }]
-place_fixed [lindex $counter_macros 0] $counter_x $counter_y R0
+set counter_x [expr { round(($east_pair_left + $pair_width + $counter_gap) / $site_width) * $site_width }]
+set counter_y [expr { round(($band_bottom + ($band_height - $counter_height) / 2.0) / $row_height) * $row_height }]
+place_fixed [lindex $counter_macros 0] $counter_x $counter_y MY
 set cluster_right [expr { $row_left + $row_width }]
 puts [format "shadow tags: row from x %.3f to %.3f um at y %.3f" $row_left $cluster_right $row_y]
 

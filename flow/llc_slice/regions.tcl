@@ -33,7 +33,7 @@ set units {
 # the placer keeps cells that belong to no region out of all regions, so the strips along the west and east
 # edges stay free for the port buffers that the flow adds later, and the gaps between regions for the rest
 set port_strip 16.0
-set end_length 180.0
+set end_length 160.0
 set middle_length 140.0
 
 # the middle units reach over the shadow-tag row
