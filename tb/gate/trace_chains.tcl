@@ -43,10 +43,11 @@ proc scan_loads { net parity } {
   return $found
 }
 
-# the port behind a net through buffers and inverters, marked when the inversions on the way are odd
+# the port behind a net through buffers and inverters, marked when the inversions on the way are odd;
+# repair can string a few hundred buffers on scan_en, and the bound only stops a loop
 proc source_port { net } {
   set inverted 0
-  for { set hop 0 } { $hop < 64 } { incr hop } {
+  for { set hop 0 } { $hop < 4096 } { incr hop } {
     foreach bterm [$net getBTerms] {
       if { [$bterm getIoType] == "INPUT" } {
         return [expr { $inverted ? "~[$bterm getName]" : [$bterm getName] }]
