@@ -64,10 +64,14 @@ signoff:
 clean:
 	rm -rf $(BUILD)/ci $(BUILD)/flow_bank $(BUILD)/flow_top $(BUILD)/model $(BUILD)/signoff_own
 
-# layout pictures for the documents, from the placed DEF of each level
+# layout pictures for the documents, from the placed and the final DEF of each level
 PICTURE_LEFS = $(PLATFORM_LEFS)
+PICTURE_RUN = env QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl
 pictures:
 	mkdir -p doc/images
-	env QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BANK_RESULTS)/3_place.def \
-		PICTURE_PNG=doc/images/bank_placed.png PICTURE_WIDTH=600 \
-		$(OPENROAD) -no_init -no_splash -exit flow/common/picture.tcl
+	env PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BANK_RESULTS)/3_place.def \
+		PICTURE_PNG=doc/images/bank_placed.png PICTURE_WIDTH=600 $(PICTURE_RUN)
+	env PICTURE_LEFS="$(PICTURE_LEFS)" PICTURE_DEF=$(BANK_FINAL)/$(BANK_TOP).def \
+		PICTURE_PNG=doc/images/bank_routed.png PICTURE_WIDTH=600 $(PICTURE_RUN)
+	env PICTURE_LEFS="$(TOP_LEFS)" PICTURE_DEF=$(TOP_FINAL)/$(TOP_TOP).def \
+		PICTURE_PNG=doc/images/top_routed.png PICTURE_WIDTH=900 $(PICTURE_RUN)

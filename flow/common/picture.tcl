@@ -3,5 +3,4 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-
 save_image -width $::env(PICTURE_WIDTH) $::env(PICTURE_PNG)
