@@ -110,3 +110,8 @@ came from a second review of the plan.
      - Found by both protocol models. READ L1 takes way 0 of a set, READ L0 with a one-way mask finds way 0 pending and waits, and a later WRITE L0 with the full mask is picked as the oldest ready entry, takes way 1 and is answered ahead of the older READ, which then returns the WRITE's data.
      - A queue entry is ready only while no older entry holds its line, and a line counts as outstanding for any busy MSHR, READ_NOALLOC included.
      - both protocol models; bench run ``pending_masks``
+   * - R20
+     - high
+     - Found at the top's first placement with its tree. Each bank pair's response and miss beats crossed the band's middle combinationally, from the bank's register through the merge's choice, across about 500 um, through the far end's choice into the output register, and the far end's taken came back in the same cycle. Setup missed by 586 ps on ``mesh_rsp_data`` and 708 ps on ``mem_miss_data``.
+     - Every signal that crosses the band leaves a register. The merge loads an output register, and the crossbar and the miss arbiter take each pair's channel like a bank port, with a skid and a registered ready. The hit latency rises from 9 to 10 cycles, the limit.
+     - bench run ``workload`` (hit latency, arbitration order, held miss channel); run ``top_route_1``

@@ -261,6 +261,15 @@ delay is measured flat across the levels, from the ``clk`` pin to every
 register and macro clock pin, at the slow corner without derates. Skew is
 the spread of those arrivals at each corner, at most 100 ps.
 
+The partition clock pins are not sinks of the top's tree. They are driven by
+a trunk of five LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
+the north channel's repeater station nearer the band, one root buffer for
+each side at the band's middle and one between each side's two partition
+pins. The tree of the top's own registers is then delayed by buffers in
+front of its root until its registers see the clock a partition's own
+median latency (347 ps) after the partition pins, so that both levels' registers stand
+in one window.
+
 The bank gate stops the whole bank while its queue, pipelines, MSHRs and
 FIFO are empty and no request or fill is arriving, which holds idle power
 under 15% of full load. Register groups below it are gated by their load
@@ -336,9 +345,9 @@ delay). Flat timing across both levels signs off the boundary.
 Floorplan
 ---------
 
-The top is near-square, about 572 x 570 um. A horizontal band about 120 um
-high runs from the west edge to the east edge through the middle and holds
-the top's own cells and its five macros. The four partitions sit two above
+The top is near-square, 570 x 590 um. A horizontal band 140 um high runs
+from the west edge to the east edge through the middle and holds the top's
+own cells and its five macros. The four partitions sit two above
 and two below it. The north ones face the band with their south edges and
 the south ones are mirrored, so that every partition's pins face the band.
 The two plain channels between the west and east partitions are 12 um wide.
@@ -349,10 +358,16 @@ script.
 The band's height is set by routing, because about 2,300 signals cross its
 midpoint on M4 and M6 (the write and fill buses east and west, the response
 and miss buses merged by half before they cross). The ingress, return
-crossbar, west response merge, west miss merge and shadow tags are placed at
-the band's west end, the miss arbiter, east response merge, east miss merge,
-fill steering and miss tracker at its east end, and the estimators,
-allocator and APB block in the middle under the north channel. The east
+crossbar, west response merge and west miss merge are placed at the band's
+west end, the miss arbiter, east response merge, east miss merge, fill
+steering and miss tracker at its east end, and the shadow tags, estimators,
+allocator and APB block in the middle under the north channel. The four
+shadow-tag macros stand in one row at the band's mid-height, in two pairs
+that face each other across a 44 um logic column, since each column takes
+about 1,040 macro pins. The hit-position counters stand at the row's east
+end with their pins towards the open band. The row closes M1 to M4 over
+47 um of the band's height, and the band's 140 um leave room for the
+crossing wires above and below it. The east
 response merge puts 530 signals across the midpoint (528 data bits, its
 valid and the crossbar's ready) and the west miss merge 564 (561 message
 bits, the bank bit, valid and the arbiter's ready).
@@ -360,7 +375,8 @@ bits, the bank bit, valid and the arbiter's ready).
 Each partition is about 280 x 225 um at a starting utilization of 54%,
 counting cells and macros over the core. A strip about 50 um deep along the
 pin edge holds the three tag macros, the four check macros (42 um high), the
-queue, the tag pipeline and the ECC logic. Two tag macros face each other
+queue, the tag pipeline and the ECC logic. The tag macros stand 2.7 um above
+the pin edge, so that the bus pins under their pin edges can turn along it. Two tag macros face each other
 across the tag logic column and the third stands beside the pair facing the
 same column. The sixteen data macros stand above the strip in two rows of
 84 um around four logic channels of about 30 um. Channel ``k`` is faced by
