@@ -17,3 +17,11 @@ bank_route_1a,2026-12-24,llc_bank,place,57.2,0.0,21.8,0.0994,not run,51343,35975
 bank_route_1b,2026-12-24,llc_bank,cts,-26.4,-46.6,6.6,not run,not run,55382,36475,bank gate at the clock pin; latency 342 ps median at SS; tree skew 31 ps; placement estimates; hold at FF func_aged; misses at the bank gate only
 bank_route_1c,2026-12-24,llc_bank,grt,-44.9,-149.6,10.3,0,not run,58507,36817,global route overflow 0 at no layer reserve; flow's report with the slow derates at both corners; 6326 hold buffers
 bank_route_1d,2026-12-24,llc_bank,route,-20.5,-20.5,10.3,0,63,58507,36817,signoff extracted timing; 63 router violations at the tag column corner after one further router call; clock trunk check fails (430 um off M5-M6)
+bank_route_2a,2026-12-24,llc_bank,place,80.1,0.0,,,not run,,36095,gate-enable valids at 40% for the top; narrow pins 5 um clear of tag macro 1; placement repair with the dont-use list; tag macros lifted 2.7 um
+bank_route_2b,2026-12-24,llc_bank,cts,46.2,0.0,5.9,not run,not run,,36305,latency 342 to 375 ps and skew 33.5 ps by the tree builder
+bank_route_2c,2026-12-24,llc_bank,grt,28.4,0.0,11.3,0,not run,,36875,no layer reserve
+bank_route_2d,2026-12-24,llc_bank,route,45.4,0.0,11.2,0,0,58198,36875,detailed route clean in 90 s; flow's extracted report; hold from the own timing check (func_aged FF); whole flow 6 min 26 s on 6 threads
+top_route_1a,2026-12-24,llc_slice,place,-152.5,-1699.4,7.4,6400,not run,,,registered band crossing (49393 cells synthesized); band 140 um; shadow-tag columns 44 um with the counters beyond the row; repair after placement; overflow of placement's global route
+top_route_1b,2026-12-24,llc_slice,cts,-131.4,-1548.0,12.1,929,not run,,,partition trunk of five buffers and 8 delay buffers before the top's tree; overflow at the stock reserve
+top_route_1c,2026-12-24,llc_slice,grt,-12.5,,,0,not run,,,no layer reserve; 26369 hold buffers added by the repair after global route
+top_route_1d,2026-12-24,llc_slice,route,19.2,0.0,,0,0,,28590,top alone on the bank's views from bank_route_2; area of own cells and SRAMs; flat timing -172.3 ps setup and -10.7 ps hold
