@@ -48,8 +48,8 @@ ci-early-top: bank-place
 # sign-off from a clean checkout: the bank to its layout and views, the top on the routed bank's views, the
 # sign-off command on each level in every mode, then the project's own checks and their bad inputs; every
 # part runs, and the target fails if any part failed
-OWN_CHECKS := signoff-timing signoff-layout signoff-scan signoff-reset signoff-power
-OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-sim-bad signoff-power-bad
+OWN_CHECKS := signoff-timing signoff-layout signoff-placement signoff-scan signoff-reset signoff-power
+OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-placement-bad signoff-sim-bad signoff-power-bad
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory bank-final || status=1; \
