@@ -21,7 +21,7 @@ define layout_check
 		echo "$(1): exit $$status" >> $(LAYOUT_OUT)/failed.txt; fi
 endef
 
-.PHONY: signoff-layout signoff-layout-bad
+.PHONY: signoff-layout signoff-layout-bad signoff-placement signoff-placement-bad
 
 signoff-layout:
 	mkdir -p $(LAYOUT_OUT) && rm -f $(LAYOUT_OUT)/*.log $(LAYOUT_OUT)/*.txt $(LAYOUT_OUT)/*.figures
@@ -93,3 +93,16 @@ signoff-layout-bad:
 		TRUNK_LISTING=$(LAYOUT_BAD)/missing.txt,clock_trunk.tcl,1,FAIL$$)
 	@if [ -s $(LAYOUT_BAD)/unexpected.txt ]; then echo "bad-input cases not as expected:"; cat $(LAYOUT_BAD)/unexpected.txt; exit 1; fi
 	@echo "bad-input cases: every check failed as expected"
+
+# legality of each level's final placement, where the sign-off command's own item stops
+signoff-placement:
+	mkdir -p $(LAYOUT_OUT) && rm -f $(LAYOUT_OUT)/failed.txt && touch $(LAYOUT_OUT)/failed.txt
+	$(call layout_check,legal_llc_bank,CHECK_ODB=$(LAYOUT_BANK_ODB),placement_legal.tcl)
+	$(call layout_check,legal_llc_slice,CHECK_ODB=$(LAYOUT_TOP_ODB),placement_legal.tcl)
+	@if [ -s $(LAYOUT_OUT)/failed.txt ]; then cat $(LAYOUT_OUT)/failed.txt; exit 1; fi
+
+signoff-placement-bad:
+	mkdir -p $(LAYOUT_BAD) && rm -f $(LAYOUT_BAD)/unexpected.txt && touch $(LAYOUT_BAD)/unexpected.txt
+	$(call layout_case,legal_overlap,CHECK_ODB=$(LAYOUT_BANK_ODB) CHECK_OVERLAP=1,placement_legal.tcl,1,^placement_legal llc_bank FAIL$$)
+	$(call layout_case,legal_missing,CHECK_ODB=$(LAYOUT_BAD)/missing.odb,placement_legal.tcl,1,FAIL$$)
+	@if [ -s $(LAYOUT_BAD)/unexpected.txt ]; then cat $(LAYOUT_BAD)/unexpected.txt; exit 1; fi
