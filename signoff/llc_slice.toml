@@ -92,3 +92,42 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "func_aged"]
 reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
+
+# clk and pclk handshakes: each toggle crosses through a two-stage synchronizer, and the words it announces
+# stay held in their own domain until the far side has loaded them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_partition_ctrl.u_cdc_config.request_toggle", "u_partition_ctrl.u_cdc_config.request_seen", "u_partition_ctrl.u_cdc_read.request_toggle", "u_partition_ctrl.u_cdc_read.acknowledge_toggle"]
+reason = "toggle handshakes between pclk and clk, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_partition_ctrl.u_cdc_config.hold_index", "u_partition_ctrl.u_cdc_config.hold_data", "u_partition_ctrl.u_cdc_config.hold_arm"]
+to = ["u_partition_ctrl.u_cdc_config.message_index", "u_partition_ctrl.u_cdc_config.message_data", "u_partition_ctrl.u_cdc_config.message_arm"]
+reason = "configuration words held in pclk from the request toggle until its acknowledge, and loaded in clk on the synchronized toggle's edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_partition_ctrl.u_cdc_read.hold_address"]
+to = ["u_partition_ctrl.u_cdc_read.clk_address"]
+reason = "read address held in pclk from the request toggle until its acknowledge, and loaded in clk on the synchronized toggle's edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_partition_ctrl.u_read.data"]
+to = ["u_partition_ctrl.u_apb.prdata"]
+reason = "read data held in clk from the acknowledge toggle until the next request, and loaded in pclk on the synchronized acknowledge"
+
+# the scan inputs reach only scan multiplexers, which scan_en holds at 0 in the functional modes
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func", "func_aged"]
+reason = "scan inputs carry no setup check in the functional modes, where every scan multiplexer and clock-gate test enable is held off; the shift modes time them against the shift clock"
+
+# APB registers are word-aligned and at most 24 bits wide
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the register map addresses words, and bits 31 to 24 of every register are reserved"

@@ -1,0 +1,2 @@
+name,figure,value
+llc_bank,synth_cells,29428
