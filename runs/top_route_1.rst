@@ -118,10 +118,11 @@ routed wire gives ``clk_trunk_west/A`` 177.6 ps of slew. Insertion delay is
 232 ps to the partition pins and up to 377 ps inside a bank, against the
 plan's 290 and 300.
 
-Not run
--------
+Not run, and further figures
+----------------------------
 
 * The sign-off command's ``drc`` and ``mutants`` on the top; its other
   groups ran, with the record in ``top_signoff_1.rst``.
-* The idle-power check ran on the top after its tree in run
-  ``top_cts_1d``'s netlist, not on this routed top.
+* The idle-power check (``make signoff-power``) on the routed levels gives
+  10.54%: 5.436 mW of standard-cell power in the idle window against
+  51.572 mW under load, every pin annotated, the macros' own power left out.
