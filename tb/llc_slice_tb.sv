@@ -814,6 +814,7 @@ module llc_slice_tb;
   bit [15:0] allocated [16];
   int unsigned release_cycle;
   int first_access_pid;
+  addr_t first_access_line;
   int armed_kind;
   addr_t pool [$];
   bit traffic_on;
@@ -1253,6 +1254,7 @@ module llc_slice_tb;
       request_record r;
       r = make_request(OP_READ, line_at(rng.range(0, 3), rng.range(4, 63), rng.next()),
                        first_access_pid >= 0 ? 4'(first_access_pid) : 4'(rng.range(0, 15)));
+      first_access_line = r.line;
       if (model_mode) begin
         void'(model.request(OP_READ, r.line, r.pid, r.data, r.txn));
         drain_model();
@@ -1764,6 +1766,23 @@ module llc_slice_tb;
       check_expectations("same-line request behind a sleeping one");
       expect_after_fill(read_b, a, "READ of the line behind a sleeping request");
       expect_after_fill(write_b, a, "WRITE of the line behind a sleeping request");
+
+      // the WRITE comes after the first READ has left the queue and takes a lower entry than the sleeping READ
+      for (int k = 0; k < 4; k++) begin
+        a = line_at(k, 40 + k, 32'h900);
+        b = line_at(k, 40 + k, 32'h901);
+        latency_for_line[a] = 200;
+        issue(OP_READ, a, 1, txn);
+        issue(OP_READ, b, 2, read_b);
+        clocks(8 * k + 8);
+        issue(OP_WRITE, b, 1, write_b);
+        wait_fill(a);
+        issue(OP_READ, b, 1, txn);
+        wait_quiet(8);
+        check_expectations("late same-line WRITE behind a sleeping request");
+        expect_after_fill(read_b, a, "READ of the line behind a sleeping request, late WRITE");
+        expect_after_fill(write_b, a, "WRITE accepted late behind a sleeping request");
+      end
 
       // write behind a read that is not allocated, from the protocol model
       c = 40'h00_0000_0228;
@@ -2475,6 +2494,25 @@ module llc_slice_tb;
       step_expect(OP_READ, y, 0, STATUS_GOOD, "READ miss in the formerly marked set after rst_n");
       step_expect(OP_READ, d, 0, STATUS_GOOD, "READ in the other marked set after rst_n");
       step_expect(OP_READ, line_at(2, 15, 32'h1_000B), 0, STATUS_GOOD, "READ miss in the set marked through a clean way, after rst_n");
+
+      // a single tag error in each way of two sets, with alternating tag bits swapped between the sets
+      for (int k = 0; k < 32; k++) begin
+        int way_index;
+        way_index = k % 16;
+        s = 20 + k / 16;
+        a = line_at(3, s, ((way_index + k / 16) % 2 == 0 ? 32'hAAAA_AA00 : 32'h5555_5500) + way_index);
+        arm_inject(1, 3, 0, (7 * k + 2) % 45, 0);
+        issue(OP_WRITE, a, k < 16 ? 4'd0 : 4'd15, txn);
+        wait_quiet(8);
+        wait_inject_written();
+        way = decision_way[txn];
+        if (way != way_index)
+          check_fail($sformatf("WRITE miss %0d in a set filled from way 0 took way %0d", way_index, way));
+        model.tag_error[model.index_of(a)][way] = armed_kind;
+        step_expect(OP_READ, a, 0, STATUS_GOOD, $sformatf("READ after a single tag error in way %0d of set %0d", way_index, s));
+        check_log(REG_TAGERR, error_log(0, 3, s, way, k + 1), 32'hFFFF_3FFF,
+                  $sformatf("TAGERR after a single tag error in way %0d of set %0d", way_index, s));
+      end
     endtask
 
     // data errors and poison
@@ -2495,8 +2533,14 @@ module llc_slice_tb;
       request_record r;
       request_record rejected;
       fill_record f;
+      bit [31:0] log_value;
+      int count;
+      int bit_a;
+      int bank;
+      int row;
+      bit double_flip;
 
-      watchdog_limit = 160000;
+      watchdog_limit = 480000;
       power_on(0);
       model_mode = 1;
       request_rate = 100;
@@ -2678,6 +2722,31 @@ module llc_slice_tb;
         check_expectations("request with a corrected header");
       end
       apb_expect(REG_REQERR, {4'h0, 14'(rejected.txn), rejected.node, 1'b0, 1'b1}, 32'h0FFF_FFFF, "REQERR untouched by corrected headers");
+
+      // every bit of the data word alone, then with its neighbour
+      apb_read(REG_DATAERR, log_value);
+      count = log_value[31:16];
+      for (int k = 0; k < 532; k++) begin
+        double_flip = k >= 266;
+        bit_a = k % 266;
+        bank = k % 4;
+        row = 32 + (k / 4) % 32;
+        // the line fetched at power-on is not in the reference model, so its set is avoided
+        if (line_at(bank, row, 0) == line_at(first_access_line[1:0], first_access_line[7:2], 0))
+          row = 31;
+        a = line_at(bank, row, 32'h3_0000 + k);
+        arm_inject(0, bank, double_flip, bit_a, (bit_a + 1) % 266);
+        issue(OP_WRITE, a, 0, txn);
+        wait_quiet(8);
+        wait_inject_written();
+        way = decision_way[txn];
+        model.data_error[model.index_of(a)][way] = armed_kind;
+        step_expect(OP_READ, a, 0, double_flip ? STATUS_UNCORRECTABLE : STATUS_CORRECTED,
+                    $sformatf("READ of a line with %s at bit %0d", double_flip ? "a double error" : "a single error", bit_a));
+        count++;
+        check_log(REG_DATAERR, error_log(double_flip, bank, row, way, count), 32'hFFFF_7FFF,
+                  $sformatf("DATAERR after %s at bit %0d", double_flip ? "a double error" : "a single error", bit_a));
+      end
 
       // both counts saturate: stray fills beside READs of lines with stored single errors
       lines.delete();
