@@ -116,8 +116,9 @@ if {!$shift} {
 
 # resets
 # rst_n and presetn are asserted asynchronously and released through synchronizers, so they carry a bound
-# of one period of their own clock without latency and no hold check
-set_max_delay 1250 -ignore_clock_latency -from [get_ports rst_n]
+# of one period of their own clock without latency and no hold check; in the shift modes scan_mode passes
+# rst_n round its synchronizer, and the bound is the shift clock's period
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
