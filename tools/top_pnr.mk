@@ -65,6 +65,7 @@ top-report: top-place
 top-cts: top-place
 	$(call top_stage,cts,$(TOP_CONFIG) $(addprefix $(LLC_ROOT)/flow/llc_slice/,cts_prepare.tcl partition_trunk.tcl clock_balance.tcl cts_repair.tcl),$(TOP_STAMPS)/place.key,\
 		$(TOP_ORFS_MAKE) do-cts)
+	mkdir -p $(TOP_CHECKS)
 	cd $(LLC_ROOT) && env $(TOP_REPORT_ENV) REPORT_ODB=$(TOP_RESULTS)/4_cts.odb REPORT_LIBS="$(TOP_SS_LIBS)" \
 		SIGNOFF_ROLE=slow $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit $(LLC_ROOT)/flow/llc_slice/report_cts.tcl \
 		> $(TOP_CHECKS)/cts_timing_func_slow.txt 2>&1
