@@ -81,9 +81,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LLC_SDC_FILE = $(PROJECT_DIR)/constraints/llc_slice.sdc
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
 
-# global route
+# global route, with the flow's own repair replaced by one that reads each corner's constraints
 export MIN_CLK_ROUTING_LAYER = M6
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
 export HOLD_SLACK_MARGIN = 10
 
