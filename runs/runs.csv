@@ -25,3 +25,4 @@ top_route_1a,2026-12-24,llc_slice,place,-152.5,-1699.4,7.4,6400,not run,,,regist
 top_route_1b,2026-12-24,llc_slice,cts,-131.4,-1548.0,12.1,929,not run,,,partition trunk of five buffers and 8 delay buffers before the top's tree; overflow at the stock reserve
 top_route_1c,2026-12-24,llc_slice,grt,-12.5,,,0,not run,,,no layer reserve; 26369 hold buffers added by the repair after global route
 top_route_1d,2026-12-24,llc_slice,route,19.2,0.0,,0,0,,28590,top alone on the bank's views from bank_route_2; area of own cells and SRAMs; flat timing -172.3 ps setup and -10.7 ps hold
+top_route_2,2026-12-24,llc_slice,route,33.8,0.0,,0,0,,,as top_route_1 with the repair after global route reading each corner's constraints and repairing slew with scan_en free; flat -79.0 ps setup and -18.8 ps hold; hold buffers 17.47%; insertion 625.6 ps; skew 111.3 ps at SS; built in a separate work tree
