@@ -276,7 +276,11 @@ under 15% of full load. Register groups below it are gated by their load
 enables, and each way group's data and check macros are clocked only when
 that group is accessed. The bank's reset register and the bank gate's enable
 logic run on the ungated clock, and every gate enable is forced on while the
-local reset or a reset sweep is active.
+local reset or a reset sweep is active. Where the top forces a gate open for a
+reset, the forcing comes from a register that copies the synchronized reset,
+so that a reset reaches no gate enable except on a clock edge. That copy ends
+one edge after the reset, and a register behind such a gate that is not
+written in that cycle loads its reset value again.
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer in the top, then registered once more into each bank.

@@ -160,20 +160,30 @@ module llc_apb_regs (
     end
   end
 
+  // The gates of the WAYMASK registers are forced open by a registered copy of the reset, so that
+  // their enables change only on clock edges. The copy ends one edge after the reset, and in that
+  // cycle a register that is not written loads its reset value again.
+  reg preset_held;
+
+  always @(posedge pclk) begin
+    preset_held <= ~presetn;
+  end
+
   generate
     for (g = 0; g < 16; g = g + 1) begin : g_waymask
       wire       mask_clk;
+      wire       mask_write = write_access & is_waymask & (word[3:0] == g);
       reg [15:0] mask;
 
       llc_clock_gate u_gate (
         .clk         (pclk),
-        .enable      (~presetn | (write_access & is_waymask & (word[3:0] == g))),
+        .enable      (preset_held | mask_write),
         .test_enable (scan_en),
         .gated_clk   (mask_clk)
       );
 
       always @(posedge mask_clk) begin
-        mask <= presetn ? pwdata[15:0] : 16'hFFFF;
+        mask <= (presetn & mask_write) ? pwdata[15:0] : 16'hFFFF;
       end
 
       assign waymask[g] = mask;

@@ -107,20 +107,30 @@ module llc_config_regs (
     mask_update <= ~rst_n | bus_write;
   end
 
+  // The mask registers' gates are forced open by a registered copy of the reset, so that their
+  // enables change only on clock edges. The copy ends one edge after the reset, and in that cycle a
+  // register that the bus does not write loads its reset value again.
+  reg reset_held;
+
+  always @(posedge clk) begin
+    reset_held <= ~rst_n;
+  end
+
   generate
     for (g = 0; g < 16; g = g + 1) begin : g_mask
       wire       mask_clk;
+      wire       mask_write = bus_write & (bus_id == g);
       reg [15:0] mask;
 
       llc_clock_gate u_gate (
         .clk         (clk),
-        .enable      (~rst_n | (bus_write & (bus_id == g))),
+        .enable      (reset_held | mask_write),
         .test_enable (scan_en),
         .gated_clk   (mask_clk)
       );
 
       always @(posedge mask_clk) begin
-        mask <= bus_value;
+        mask <= (rst_n & mask_write) ? bus_value : 16'hFFFF;
       end
 
       assign way_mask[16*g +: 16] = mask;

@@ -74,9 +74,17 @@ module llc_ingress (
     mask_changed <= mask_update;
   end
 
+  // forced open during reset by a registered copy of it, so that the enable changes only on clock
+  // edges; an extra copy of the masks one edge after the reset changes nothing
+  reg reset_held;
+
+  always @(posedge clk) begin
+    reset_held <= ~rst_n;
+  end
+
   llc_clock_gate u_masks_gate (
     .clk         (clk),
-    .enable      (~rst_n | mask_changed),
+    .enable      (reset_held | mask_changed),
     .test_enable (scan_en),
     .gated_clk   (masks_clk)
   );

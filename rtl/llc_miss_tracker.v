@@ -310,7 +310,16 @@ module llc_miss_tracker (
   end
 
   // low parts and carries of the completed interval
-  assign last_enable = capturing | ~rst_n;
+  // forced open during reset by a registered copy of it, so that the enable changes only on clock
+  // edges; one edge after the reset the low parts and carries still hold their reset values, which
+  // these registers then load again
+  reg reset_held;
+
+  always @(posedge clk) begin
+    reset_held <= ~rst_n;
+  end
+
+  assign last_enable = capturing | reset_held;
 
   llc_clock_gate u_last_gate (
     .clk         (clk),
