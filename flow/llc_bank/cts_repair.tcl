@@ -71,6 +71,10 @@ repair_timing_helper -hold
 # setup again where the hold cells took it
 read_constraints func slow
 repair_timing_helper -setup
+
+# the repairs took some port buffers out: every switching input gets its own again, kept from later repairs
+source [file join [file dirname [file dirname [file normalize [info script]]]] common port_buffers.tcl]
+llc_buffer_input_ports BUFx2_ASAP7_75t_R
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew

@@ -26,6 +26,11 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 read_constraints func slow
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# the repairs took the buffer off mesh_rsp_ready in run top_route_1: every switching input gets its own
+# again, kept from later repairs
+source [file join [file dirname [file dirname [file normalize [info script]]]] common port_buffers.tcl]
+llc_buffer_input_ports BUFx2_ASAP7_75t_R
+
 # the changed nets routed again
 global_route -start_incremental
 detailed_placement

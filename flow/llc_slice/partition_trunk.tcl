@@ -73,10 +73,19 @@ foreach side { west east } {
     utl::error FLW 863 "expected two partition clock pins on the $side side, found [llength $pins]"
   }
   set net [trunk_buffer clk_trunk_${side}_root $channel_middle $band_middle $station_net]
+  # the side leg crosses about 150 um of the crowded band, and in run top_route_2 its route wandered to
+  # about 250 um and reached the side buffer with 177 ps of slew: a buffer halfway halves each hop
+  set net [trunk_buffer clk_trunk_${side}_leg [expr { ($channel_middle + $pin_x) / 2.0 }] $band_middle $net]
   set net [trunk_buffer clk_trunk_${side} $pin_x $band_middle $net]
   foreach iterm $pins {
     $iterm connect $net
   }
+}
+
+# the trunk's wires at twice the width and spacing on its layers, which halves their resistance
+create_ndr -name clk_trunk_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach inst $::trunk_buffers {
+  assign_ndr -ndr clk_trunk_wide -net [[[$inst findITerm Y] getNet] getName]
 }
 
 detailed_placement
