@@ -17,7 +17,7 @@ BANK_SDC := $(LLC_ROOT)/constraints/llc_bank.sdc
 BANK_CONFIG := $(LLC_ROOT)/flow/llc_bank/config.mk
 BANK_MACROS := fakeram_256x128 fakeram7_64x256 fakeram7_256x32
 FLOORPLAN_HOOKS := $(addprefix $(LLC_ROOT)/flow/,llc_bank/macro_place.tcl llc_bank/tapcell.tcl llc_bank/pdn.tcl common/scan_swap.tcl)
-PLACE_HOOKS := $(addprefix $(LLC_ROOT)/flow/,llc_bank/pins.tcl common/scan_stitch.tcl common/write_def.tcl)
+PLACE_HOOKS := $(addprefix $(LLC_ROOT)/flow/,llc_bank/pins.tcl common/scan_stitch.tcl common/write_def.tcl common/dont_use.tcl)
 
 DERATE_DIR := $(BANK_BUILD)/derates
 BANK_SYNTH := $(BANK_BUILD)/synth
@@ -84,8 +84,8 @@ bank-place: bank-floorplan
 
 BANK_CTS_CONFIG := $(LLC_ROOT)/flow/llc_bank/cts.mk
 BANK_ROUTE_CONFIG := $(LLC_ROOT)/flow/llc_bank/route.mk
-CTS_HOOKS := $(addprefix $(LLC_ROOT)/flow/llc_bank/,cts_prepare.tcl cts_repair.tcl)
-ROUTE_HOOKS := $(addprefix $(LLC_ROOT)/flow/llc_bank/,route_layers.tcl route_finish.tcl)
+CTS_HOOKS := $(addprefix $(LLC_ROOT)/flow/,llc_bank/cts_prepare.tcl llc_bank/cts_repair.tcl common/port_buffers.tcl)
+ROUTE_HOOKS := $(addprefix $(LLC_ROOT)/flow/,llc_bank/route_layers.tcl common/route_finish.tcl)
 BANK_FINAL := $(BANK_BUILD)/final
 BANK_CTS_MAKE = $(BANK_ORFS_MAKE) DESIGN_CONFIG=$(BANK_CTS_CONFIG)
 BANK_ROUTE_MAKE = $(BANK_ORFS_MAKE) DESIGN_CONFIG=$(BANK_ROUTE_CONFIG)

@@ -75,7 +75,7 @@ top-cts: top-place
 	grep -A3 "^== slack" $(TOP_CHECKS)/cts_timing_func_slow.txt $(TOP_CHECKS)/cts_timing_func_fast.txt
 
 TOP_FINAL := $(TOP_BUILD)/final
-TOP_ROUTE_HOOKS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/route_layers.tcl common/route_finish.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/route_layers.tcl llc_slice/grt_repair.tcl common/port_buffers.tcl common/route_finish.tcl)
 
 .PHONY: top-grt top-route top-final
 
@@ -95,7 +95,7 @@ top-route: top-grt
 
 # the final views, with the bank's layout merged into the top's
 top-final: top-route bank-final
-	$(call top_stage,final,$(TOP_CONFIG) $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/route.key,\
+	$(call top_stage,final,$(TOP_CONFIG) $(LLC_ROOT)/flow/llc_slice/final_report.tcl $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/route.key,\
 		$(TOP_ORFS_MAKE) BANK_LAYOUT_DIR=$(BANK_FINAL) do-finish do-gds && \
 		mkdir -p $(TOP_FINAL) && \
 		cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP_TOP).def && \
