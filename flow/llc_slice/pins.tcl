@@ -11,7 +11,10 @@ proc port_names { patterns } {
 # west and east ports along the band, north and south ports in the channel
 set edge_margin 2.0
 set band_span "[expr { $band_bottom + $edge_margin }]-[expr { $band_top - $edge_margin }]"
-set channel_span "$zone_left-$zone_right"
+# a north pin 0.7 um from the bank's corner was reached over the bank on M6, where the bank leaves no
+# track, and global route overflowed by 27 edges: the channel's pins keep a margin from its sides too
+set channel_margin 1.0
+set channel_span "[expr { $zone_left + $channel_margin }]-[expr { $zone_right - $channel_margin }]"
 
 set_io_pin_constraint -pin_names [port_names {mesh_*}] -region left:$band_span
 set_io_pin_constraint -pin_names [port_names {mem_*}] -region right:$band_span
