@@ -26,6 +26,13 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 read_constraints func slow
 repair_timing -setup -setup_margin 0 -repair_tns 100
 
+# slew and load once more with scan_en free: the setup repairs rebuffered nets that also feed scan
+# enables, and left 5,729 SE pins over the slew limit in run top_route_2
+set ::env(SCAN_EN_FREE) 1
+read_constraints func slow
+repair_design
+unset ::env(SCAN_EN_FREE)
+
 # the repairs took the buffer off mesh_rsp_ready in run top_route_1: every switching input gets its own
 # again, kept from later repairs
 source [file join [file dirname [file dirname [file normalize [info script]]]] common port_buffers.tcl]

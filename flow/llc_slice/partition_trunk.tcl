@@ -82,10 +82,14 @@ foreach side { west east } {
   }
 }
 
-# the trunk's wires at twice the width and spacing on its layers, which halves their resistance
+# the band's trunk wires at twice the width and spacing on their layers, which halves their resistance;
+# the two nets down the north channel keep the default rule, since there the wider wires took the tracks
+# of the APB nets and pushed them over a bank's corner, 29 edges short at global route
 create_ndr -name clk_trunk_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach inst $::trunk_buffers {
-  assign_ndr -ndr clk_trunk_wide -net [[[$inst findITerm Y] getNet] getName]
+  if { [lsearch -exact {clk_trunk_entry clk_trunk_station} [$inst getName]] < 0 } {
+    assign_ndr -ndr clk_trunk_wide -net [[[$inst findITerm Y] getNet] getName]
+  }
 }
 
 detailed_placement

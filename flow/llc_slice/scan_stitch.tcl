@@ -146,7 +146,6 @@ foreach entry $orders {
   # scan_in: edge buffer and station repeaters, each driving on from the last
   set x [expr { $zone_left + 0.5 + (($chain + 8) % 16) * 0.6 }]
   set net_name "scan_in\[$port\]"
-  set hops [list [$scan_in getNet]]
   set chain_insts {}
   foreach station $south_groups {
     lassign $station group y prefix
@@ -157,13 +156,13 @@ foreach entry $orders {
     $group addInst $inst
     lappend chain_insts $inst
     set net_name [[[$inst findITerm Y] getNet] getName]
-    lappend hops [$block findNet $net_name]
   }
+
+  # the repeaters and the hops into them stay as placed; the last hop, to the chain's first flop, is
+  # left to the repairs, which found it held at 305 um and 698 ps of slew in run top_route_2
   foreach inst $chain_insts {
     set_dont_touch [get_cells [$inst getName]]
-  }
-  foreach hop [lrange $hops 0 end-1] {
-    set_dont_touch [get_nets [$hop getName]]
+    set_dont_touch [get_nets [[[$inst findITerm A] getNet] getName]]
   }
 
   # scan_out: the port's repeaters stay, the constant behind them gives way to the chain's last flop
