@@ -262,12 +262,13 @@ register and macro clock pin, at the slow corner without derates. Skew is
 the spread of those arrivals at each corner, at most 100 ps.
 
 The partition clock pins are not sinks of the top's tree. They are driven by
-a trunk of five LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
+a trunk of seven LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
 the north channel's repeater station nearer the band, one root buffer for
-each side at the band's middle and one between each side's two partition
-pins. The tree of the top's own registers is then delayed by buffers in
+each side at the band's middle, one halfway along each side's leg and one
+between each side's two partition pins. The trunk's nets in the band are
+routed at twice the width and spacing on M6 and M7. The tree of the top's own registers is then delayed by buffers in
 front of its root until its registers see the clock a partition's own
-median latency (347 ps) after the partition pins, so that both levels' registers stand
+median latency (310 ps) after the partition pins, so that both levels' registers stand
 in one window.
 
 The bank gate stops the whole bank while its queue, pipelines, MSHRs and

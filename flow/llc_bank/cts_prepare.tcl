@@ -19,6 +19,22 @@ foreach iterm [[$clock_port getNet] getITerms] {
   $inst setPlacementStatus PLACED
   lappend beside_pin $inst
 }
+
+# stronger clock gates: an ICGx2 cannot drive its group of up to 15 registers at the leaf slew, and the
+# tree builder put a buffer behind every gate; a larger gate drives most groups itself
+set bank_gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+set group_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_L"} {
+    continue
+  }
+  if {[lsearch -exact $beside_pin $inst] >= 0} {
+    $inst swapMaster $bank_gate_master
+  } else {
+    $inst swapMaster $group_gate_master
+  }
+}
+
 detailed_placement
 foreach inst $beside_pin {
   $inst setPlacementStatus FIRM

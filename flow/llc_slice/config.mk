@@ -76,7 +76,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BU
 	-root_buf $(CTS_ROOT_BUF) -max_skew 50
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
 # median register clock arrival inside the routed bank from its clock pin, slow corner without derates
-export LLC_BANK_LATENCY = 347
+export LLC_BANK_LATENCY = 310
 export SKIP_CTS_REPAIR_TIMING = 1
 export LLC_SDC_FILE = $(PROJECT_DIR)/constraints/llc_slice.sdc
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
