@@ -8,6 +8,7 @@ include tools/checks_timing.mk
 include tools/checks_layout.mk
 include tools/checks_sim.mk
 include tools/checks_power.mk
+include tools/checks_drop.mk
 include model/model.mk
 
 .PHONY: all bench ci ci-flow ci-function ci-early-bank ci-early-top signoff pictures clean
@@ -48,8 +49,8 @@ ci-early-top: bank-place
 # sign-off from a clean checkout: the bank to its layout and views, the top on the routed bank's views, the
 # sign-off command on each level in every mode, then the project's own checks and their bad inputs; every
 # part runs, and the target fails if any part failed
-OWN_CHECKS := signoff-timing signoff-layout signoff-placement signoff-scan signoff-reset signoff-power
-OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-placement-bad signoff-sim-bad signoff-power-bad
+OWN_CHECKS := signoff-timing signoff-layout signoff-placement signoff-scan signoff-reset signoff-power signoff-drop
+OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-placement-bad signoff-sim-bad signoff-power-bad signoff-drop-bad
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory bank-final || status=1; \
