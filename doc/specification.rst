@@ -447,3 +447,11 @@ With register groups gated by their load enables a bank synthesized to
 28,624 cells at depth 4, 33,649 at depth 8 and 38,461 at depth 12, so depth
 4 is the one nearest the estimate. It still takes one request a cycle in the
 sustained workload.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit d997f22. Its last change takes the forcing of
+the top's reset-forced clock gates from a register that copies the
+synchronized reset, for the clock-domain crossing check. Later changes to
+the design are made in the layout flow, or as an ECO on the frozen design.

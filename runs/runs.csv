@@ -26,3 +26,9 @@ top_route_1b,2026-12-24,llc_slice,cts,-131.4,-1548.0,12.1,929,not run,,,partitio
 top_route_1c,2026-12-24,llc_slice,grt,-12.5,,,0,not run,,,no layer reserve; 26369 hold buffers added by the repair after global route
 top_route_1d,2026-12-24,llc_slice,route,19.2,0.0,,0,0,,28590,top alone on the bank's views from bank_route_2; area of own cells and SRAMs; flat timing -172.3 ps setup and -10.7 ps hold
 top_route_2,2026-12-24,llc_slice,route,33.8,0.0,,0,0,,,as top_route_1 with the repair after global route reading each corner's constraints and repairing slew with scan_en free; flat -79.0 ps setup and -18.8 ps hold; hold buffers 17.47%; insertion 625.6 ps; skew 111.3 ps at SS; built in a separate work tree
+bank_route_3,2026-12-24,llc_bank,route,24.0,0.0,11.4,0,0,,,own buffer on every switching input port after the last repair; insertion 313-378 ps at SS
+top_route_3a,2026-12-24,llc_slice,grt,,,,27,not run,,,registered reset forcing of the gate enables; seven-buffer trunk with the wide rule on all its nets; a north pin 0.7 um from a bank corner; stopped at global route
+top_route_3b,2026-12-24,llc_slice,grt,,,,29,not run,,,pins 1 um from the channel sides; the wide rule still crowded the north channel; stopped at global route
+top_route_3,2026-12-24,llc_slice,route,48.4,0.0,,0,0,,,wide rule on the band's trunk nets only; last slew repair with scan_en free; scan inputs' last hop left to the repairs
+bank_route_4,2026-12-24,llc_bank,route,16.9,0.0,,0,0,,,ICGx4 group gates and ICGx5 bank gate; BUFx6f-BUFx16f at most 100 um apart; insertion 291-343 ps at SS in a trial build of the same change
+top_route_4,2026-12-24,llc_slice,route,37.9,0.0,,0,0,,,on bank_route_4; the top's tree waits 310 ps; partition pins at 223.6 ps and top registers at 538.1 ps at the tree stage
