@@ -28,3 +28,7 @@ top_supply_layer = "M6"
 macro_mw.fakeram_256x128 = 2.0
 macro_mw.fakeram7_64x256 = 2.0
 macro_mw.fakeram7_256x32 = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 63000

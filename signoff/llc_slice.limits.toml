@@ -65,3 +65,7 @@ min = 1000
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 10
+
+[[goal]]
+figure = "die_area_um2"
+max = 337000
