@@ -82,14 +82,17 @@ foreach mode {func func_aged shift shift_aged} {
             lappend lines ""
         }
 
-        set macro_late 1.100
+        # the macros' derates multiply with the others, since the typical view's margin stands beside the
+        # variation and the aging that every other cell carries
+        set macro_early 0.855
+        set macro_late 1.155
         if {$role eq "slow"} {
-            set macro_late 1.177
+            set macro_late 1.236
         }
         lappend lines "# macros with a typical view only"
         lappend lines "set derate_macros \[get_lib_cells -quiet {[patterns $typical_macros]}\]"
         lappend lines "if {\[llength \$derate_macros\]} {"
-        lappend lines "    set_timing_derate -early -cell_delay 0.900 \$derate_macros"
+        lappend lines "    set_timing_derate -early -cell_delay $macro_early \$derate_macros"
         lappend lines "    set_timing_derate -late -cell_delay $macro_late \$derate_macros"
         lappend lines "}"
 

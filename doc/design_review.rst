@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each row gives the failing case, the fix
 now in the specification and the test or run that covers it. Rows R15 to R18
-came from a second review of the plan.
+came from a second review of the plan, and rows from R21 on from a review of
+the scripts and records of the first full sign-off pass.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +116,8 @@ came from a second review of the plan.
      - Found at the top's first placement with its tree. Each bank pair's response and miss beats crossed the band's middle combinationally, from the bank's register through the merge's choice, across about 500 um, through the far end's choice into the output register, and the far end's taken came back in the same cycle. Setup missed by 586 ps on ``mesh_rsp_data`` and 708 ps on ``mem_miss_data``.
      - Every signal that crosses the band leaves a register. The merge loads an output register, and the crossbar and the miss arbiter take each pair's channel like a bank port, with a skid and a registered ready. The hit latency rises from 9 to 10 cycles, the limit.
      - bench run ``workload`` (hit latency, arbitration order, held miss channel); run ``top_route_1``
+   * - R21
+     - medium
+     - The macros with a typical view only took a derate that replaced the global one, so the SRAMs carried 1.177 late at the slow corner where variation, aging and the view's margin give 1.236, and 0.90 and 1.10 at the fast corner where 0.855 and 1.155 follow. The tag loop read about 6 ps per 100 ps of macro delay better than its derivation.
+     - The macros' factors multiply with the variation and aging factors (specification, Timing).
+     - derate script; own derate check in every timing session

@@ -158,8 +158,8 @@ Cycle 0 is the cycle of the ``mesh_req`` handshake. Hit data leaves in cycle
 The critical loop is cycle 4. It runs from the outputs of the three tag
 macros through a 16-way compare, the victim choice and the row merge, back
 to the same macros' write-data, enable and write-enable pins. The macros'
-clock-to-output is 218 ps in their typical view, 257 ps with the slow-corner
-derate of 1.177. The loop must close under the aging derate with at most
+clock-to-output is 218 ps in their typical view, 269 ps with the slow-corner
+derate of 1.236. The loop must close under the aging derate with at most
 25% SLVT cells. The three tag macros face one logic column and the loop is
 budgeted for about 85 um of wire.
 
@@ -335,8 +335,10 @@ Timing
 
 The late cell derate of 1.124 is the 5% OCV times the 7% aging allowance
 (1.05 x 1.07), and the clock-cell derate of 1.092 is 1.05 x 1.04. The
-macros have a typical timing view only, so they take 10% derates, and 1.177
-late at the slow corner with aging (1.10 x 1.07). Uncertainty is 30 ps for
+macros have a typical timing view only, so they take a further 10% on top of
+the variation and aging that every cell carries: 1.236 late at the slow corner
+(1.05 x 1.07 x 1.10), 1.155 late at the fast corner (1.05 x 1.10) and 0.855
+early at both (0.95 x 0.90). Uncertainty is 30 ps for
 setup on ``clk``, 300 ps on ``pclk`` and 8 ps for hold on both. Slew is
 limited to 60 ps on clock nets and 100 ps on data nets. These derates and
 limits are written at build time from the installed kit's cell lists.
