@@ -1,4 +1,5 @@
 set failures 0
+set totals_file ""
 
 proc fail {text} {
     global failures
@@ -7,8 +8,14 @@ proc fail {text} {
 }
 
 proc verdict {design text} {
-    global failures
-    puts "clock_trunk $design $text [expr {$failures ? "FAIL" : "PASS"}]"
+    global failures totals_file
+    set line "clock_trunk $design $text [expr {$failures ? "FAIL" : "PASS"}]"
+    if {$totals_file ne ""} {
+        set totals [open $totals_file a]
+        puts $totals $line
+        close $totals
+    }
+    puts $line
     exit [expr {$failures ? 1 : 0}]
 }
 
@@ -16,6 +23,9 @@ foreach name {CHECK_LIBS CHECK_ODB CLOCK_PORT TRUNK_BOTTOM_LAYER TRUNK_TOP_LAYER
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         fail "$name is not set"
     }
+}
+if {[info exists ::env(TRUNK_TOTALS)]} {
+    set totals_file $::env(TRUNK_TOTALS)
 }
 if {$failures} {
     verdict unknown "not run"
@@ -37,6 +47,7 @@ set design [$block getName]
 set tech [$block getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set partition_master [expr {[info exists ::env(PARTITION_MASTER)] ? $::env(PARTITION_MASTER) : ""}]
+set other_clocks [expr {[info exists ::env(TRUNK_OTHER_CLOCKS)] ? $::env(TRUNK_OTHER_CLOCKS) : ""}]
 
 # trunk layers
 foreach side {bottom top} variable {TRUNK_BOTTOM_LAYER TRUNK_TOP_LAYER} {
@@ -49,52 +60,32 @@ foreach side {bottom top} variable {TRUNK_BOTTOM_LAYER TRUNK_TOP_LAYER} {
 }
 set layers "$::env(TRUNK_BOTTOM_LAYER)-$::env(TRUNK_TOP_LAYER)"
 
-set port [$block findBTerm $::env(CLOCK_PORT)]
-if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    fail "no net on the clock port $::env(CLOCK_PORT)"
-    verdict $design "not run"
+foreach name [concat $::env(CLOCK_PORT) $other_clocks] {
+    set port [$block findBTerm $name]
+    if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+        fail "no net on the clock port $name"
+        verdict $design "not run"
+    }
+    set root($name) [$port getNet]
 }
 
-set partition_instances 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $partition_master} {
-        incr partition_instances
+# the role of a master on the clock network: partition, gate, buffer or leaf
+proc master_kind {master} {
+    global kind_of partition_master
+    set name [$master getName]
+    if {[info exists kind_of($name)]} {
+        return $kind_of($name)
     }
-}
-
-# the clock network from the port, with the class of every sink
-set order {}
-set queue [list [$port getNet]]
-set seen [dict create]
-while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    lappend order $net
-    set leaf($net) 0
-    set gates($net) 0
-    set partitions($net) 0
-    set children($net) {}
-    foreach sink [$net getITerms] {
-        if {![$sink isInputSignal]} {
-            continue
+    set kind leaf
+    if {[$master getType] eq "BLOCK"} {
+        if {$name eq $partition_master} {
+            set kind partition
         }
-        set inst [$sink getInst]
-        set master [$inst getMaster]
-        set kind leaf
-        if {[$master getType] eq "BLOCK"} {
-            if {[$master getName] eq $partition_master} {
-                set kind partition
-            }
+    } else {
+        set cell [get_lib_cells -quiet */$name]
+        if {[llength $cell] == 0} {
+            set kind unknown
         } else {
-            set cell [get_lib_cells -quiet */[$master getName]]
-            if {[llength $cell] == 0} {
-                fail "no timing view for [$master getName] ([$inst getName]) on the clock network"
-                continue
-            }
             set cell [lindex $cell 0]
             if {[get_property $cell is_clock_gate]} {
                 set kind gate
@@ -102,16 +93,47 @@ while {[llength $queue]} {
                 set kind buffer
             }
         }
-        switch $kind {
-            leaf {
-                incr leaf($net)
+    }
+    set kind_of($name) $kind
+    return $kind
+}
+
+# walk from a clock port through buffers, inverters and the clock pins of clock gates
+proc clock_walk {start} {
+    global leaf gates partitions children gate_reached
+    set order {}
+    set queue [list $start]
+    set seen [dict create]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        lappend order $net
+        set leaf($net) 0
+        set gates($net) 0
+        set partitions($net) 0
+        set children($net) {}
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
             }
-            partition {
+            set inst [$sink getInst]
+            set master [$inst getMaster]
+            set kind [master_kind $master]
+            set clock_pin [expr {[[$sink getMTerm] getSigType] eq "CLOCK"}]
+            if {$kind eq "unknown"} {
+                fail "no timing view for [$master getName] ([$inst getName]) on the clock network"
+                continue
+            }
+            if {$kind eq "partition" && [[$sink getMTerm] getName] eq $::env(CLOCK_PORT)} {
                 incr partitions($net)
-            }
-            default {
+            } elseif {$kind eq "gate" && $clock_pin || $kind eq "buffer"} {
                 if {$kind eq "gate"} {
                     incr gates($net)
+                    set gate_reached([$inst getName]) [$net getName]
                 }
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -119,40 +141,106 @@ while {[llength $queue]} {
                         lappend queue [$output getNet]
                     }
                 }
+            } else {
+                incr leaf($net)
             }
+        }
+    }
+    return $order
+}
+
+# clock gates of the other clocks, which are left out of the count
+foreach name $other_clocks {
+    clock_walk $root($name)
+}
+array set other_gate [array get gate_reached]
+array unset gate_reached
+array unset leaf
+array unset gates
+array unset partitions
+array unset children
+
+set order [clock_walk $root($::env(CLOCK_PORT))]
+
+# every clock gate of the level that no other clock reaches belongs to clk
+set partition_instances 0
+set gates_expected 0
+set gates_reached 0
+set gates_missing {}
+foreach inst [$block getInsts] {
+    set kind [master_kind [$inst getMaster]]
+    if {$kind eq "partition"} {
+        incr partition_instances
+    } elseif {$kind eq "gate"} {
+        set name [$inst getName]
+        if {[info exists gate_reached($name)]} {
+            incr gates_expected
+            incr gates_reached
+        } elseif {![info exists other_gate($name)]} {
+            incr gates_expected
+            lappend gates_missing $inst
         }
     }
 }
 
-# a net is trunk when it reaches no register or macro and leads to a clock gate or partition pin
-set trunk {}
-set gates_reached 0
-set partitions_reached 0
-set below_gates 0
-foreach net [lreverse $order] {
+# a net is trunk when it leads, through buffers and gates, to a clock gate or a partition clock pin,
+# whatever else it drives. The pass repeats because a net reached twice may come before its driver.
+foreach net $order {
     set leads($net) [expr {$gates($net) + $partitions($net) > 0}]
-    foreach child $children($net) {
-        if {[info exists leads($child)] && $leads($child)} {
-            set leads($net) 1
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach net [lreverse $order] {
+        if {$leads($net)} {
+            continue
+        }
+        foreach child $children($net) {
+            if {[info exists leads($child)] && $leads($child)} {
+                set leads($net) 1
+                set changed 1
+                break
+            }
         }
     }
-    if {$leaf($net) == 0 && $leads($net)} {
+}
+set trunk {}
+set partitions_reached 0
+set mixed 0
+foreach net $order {
+    if {$leads($net)} {
         lappend trunk $net
-        incr gates_reached $gates($net)
         incr partitions_reached $partitions($net)
-    } elseif {$leaf($net) == 0} {
-        incr below_gates
+        if {$leaf($net)} {
+            incr mixed
+        }
     }
 }
-set trunk [lreverse $trunk]
 puts "clock network: [llength $order] nets from $::env(CLOCK_PORT)"
-puts "trunk: [llength $trunk] nets, $gates_reached clock gates and $partitions_reached partition clock pins reached"
-puts "nets below the last gate that drive only buffers: $below_gates"
+puts "trunk: [llength $trunk] nets, $mixed of them also drive registers or other leaves"
+puts "nets below the trunk: [expr {[llength $order] - [llength $trunk]}]"
+puts "clock gates: $gates_reached reached of $gates_expected on $::env(CLOCK_PORT)"
+if {$other_clocks ne ""} {
+    puts "clock gates left out: [array size other_gate] on $other_clocks"
+}
+puts "partition clock pins: $partitions_reached reached of $partition_instances"
 if {[llength $trunk] == 0} {
     fail "no trunk net found from $::env(CLOCK_PORT)"
 }
 if {$partitions_reached != $partition_instances} {
     fail "$partitions_reached of $partition_instances partition clock pins reached by the trunk"
+}
+foreach inst $gates_missing {
+    set where "no clock pin"
+    foreach pin [$inst getITerms] {
+        if {[[$pin getMTerm] getSigType] eq "CLOCK"} {
+            set where [expr {[$pin getNet] eq "NULL" ? "clock pin on no net" : "clock pin on [[$pin getNet] getName]"}]
+        }
+    }
+    puts "clock gate not reached: [$inst getName] ([[$inst getMaster] getName], $where)"
+}
+if {$gates_reached < $gates_expected} {
+    fail "$gates_reached of $gates_expected clock gates on $::env(CLOCK_PORT) reached by the trunk"
 }
 
 # a piece below the trunk layers counts as pin access only when it lies wholly within 1 um of a pin
@@ -180,6 +268,7 @@ foreach net $trunk {
     foreach bterm [$net getBTerms] {
         lappend pins [$bterm getBBox]
     }
+    set rows {}
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
     while {[$shapes next $shape]} {
@@ -206,10 +295,11 @@ foreach net $trunk {
         set column(access) -
         set column(off) -
         set column($kind) [format %.3f $length]
-        puts $listing [format "%-40s %-5s %10.3f %10.3f %10.3f %10.3f %9s %9s %9s" [$net getName] $name \
-            [expr {[$shape xMin] / $dbu}] [expr {[$shape yMin] / $dbu}] \
-            [expr {[$shape xMax] / $dbu}] [expr {[$shape yMax] / $dbu}] \
-            $column(trunk) $column(access) $column(off)]
+        lappend rows [list $routing_level [$shape xMin] [$shape yMin] \
+            [format "%-40s %-5s %10.3f %10.3f %10.3f %10.3f %9s %9s %9s" [$net getName] $name \
+                [expr {[$shape xMin] / $dbu}] [expr {[$shape yMin] / $dbu}] \
+                [expr {[$shape xMax] / $dbu}] [expr {[$shape yMax] / $dbu}] \
+                $column(trunk) $column(access) $column(off)]]
         if {![info exists total($name,trunk)]} {
             lappend layer_names $name
             foreach class {trunk access off} {
@@ -223,19 +313,49 @@ foreach net $trunk {
             incr off
         }
     }
+    foreach row [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $rows]]] {
+        puts $listing [lindex $row 3]
+    }
 }
 
-# totals by layer
-puts $listing ""
-puts $listing [format "%-5s %12s %12s %12s %9s" layer trunk_um access_um off_um off_count]
-puts [format "%-5s %12s %12s %12s %9s" layer trunk_um access_um off_um off_count]
+# totals by layer and for the level
+set header [format "%-10s %-5s %9s %12s %12s %12s %9s" design layer segments trunk_um access_um off_um off_count]
+set rows {}
+foreach class {trunk access off} {
+    set level_total($class) 0.0
+    set level_count($class) 0
+}
 foreach name [lsort -dictionary $layer_names] {
-    set row [format "%-5s %12.1f %12.1f %12.1f %9d" $name $total($name,trunk) $total($name,access) \
-        $total($name,off) $count($name,off)]
+    set segments [expr {$count($name,trunk) + $count($name,access) + $count($name,off)}]
+    lappend rows [format "%-10s %-5s %9d %12.1f %12.1f %12.1f %9d" $design $name $segments \
+        $total($name,trunk) $total($name,access) $total($name,off) $count($name,off)]
+    foreach class {trunk access off} {
+        set level_total($class) [expr {$level_total($class) + $total($name,$class)}]
+        incr level_count($class) $count($name,$class)
+    }
+}
+lappend rows [format "%-10s %-5s %9d %12.1f %12.1f %12.1f %9d" $design all \
+    [expr {$level_count(trunk) + $level_count(access) + $level_count(off)}] \
+    $level_total(trunk) $level_total(access) $level_total(off) $level_count(off)]
+puts $listing ""
+puts $listing $header
+puts $header
+foreach row $rows {
     puts $listing $row
     puts $row
 }
 close $listing
+if {$totals_file ne ""} {
+    set new [expr {![file exists $totals_file] || [file size $totals_file] == 0}]
+    set totals [open $totals_file a]
+    if {$new} {
+        puts $totals $header
+    }
+    foreach row $rows {
+        puts $totals $row
+    }
+    close $totals
+}
 
 if {$unrouted} {
     fail "$unrouted of [llength $trunk] trunk nets have no routed wire, so the layers cannot be checked"
@@ -243,4 +363,4 @@ if {$unrouted} {
 if {$off} {
     fail "$off trunk segments lie off $layers outside pin access"
 }
-verdict $design "layers $layers off_segments $off unrouted_nets $unrouted"
+verdict $design "layers $layers gates_reached $gates_reached of $gates_expected off_segments $off unrouted_nets $unrouted"

@@ -121,3 +121,8 @@ the scripts and records of the first full sign-off pass.
      - The macros with a typical view only took a derate that replaced the global one, so the SRAMs carried 1.177 late at the slow corner where variation, aging and the view's margin give 1.236, and 0.90 and 1.10 at the fast corner where 0.855 and 1.155 follow. The tag loop read about 6 ps per 100 ps of macro delay better than its derivation.
      - The macros' factors multiply with the variation and aging factors (specification, Timing).
      - derate script; own derate check in every timing session
+   * - R22
+     - medium
+     - The clock-trunk check counted a net as trunk only while it reached no register, so the bank's clock-pin net, which feeds the bank gate and the reset register, was left out of the listing and free of the layer rule, and at the top a tree net that drove a gate and one flop was skipped. The number of clock gates reached was never compared with the number of gates.
+     - Every net on the clock path from the root to a partition clock pin or to any clock gate is trunk, whatever else it drives, and the check fails when it reaches fewer gates than stand on ``clk``.
+     - trunk check and its bad inputs (a gate-and-flop net off the layers, a detached gate, a gate behind logic)

@@ -13,6 +13,8 @@ foreach inst [$block getInsts] {
         continue
     }
     set twin [$db findMaster $name]
+    # port buffers are held against edits, and the case lifts the hold to swap them too
+    $inst setDoNotTouch 0
     if {$twin ne "NULL" && [$inst swapMaster $twin]} {
         incr swapped
     }
