@@ -10,7 +10,7 @@ LAYOUT_CASES := $(LLC_ROOT)/tests/cases
 LAYOUT_RUN = $(OPENROAD_EXE) -no_init -threads 1 -exit
 LAYOUT_ENV = PARTITION_MASTER=llc_bank CLOCK_PORT=clk CHECK_LIBS="$(SS_LIBS)"
 BANK_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M5 TRUNK_TOP_LAYER=M6
-TOP_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M6 TRUNK_TOP_LAYER=M7
+TOP_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M6 TRUNK_TOP_LAYER=M7 TRUNK_OTHER_CLOCKS=pclk
 
 # arguments: run name, environment, check script
 # a run passes only on exit 0 with a last line that ends in PASS
@@ -21,7 +21,7 @@ define layout_check
 		echo "$(1): exit $$status" >> $(LAYOUT_OUT)/failed.txt; fi
 endef
 
-.PHONY: signoff-layout signoff-layout-bad signoff-placement signoff-placement-bad
+.PHONY: signoff-layout signoff-layout-bad signoff-placement signoff-placement-bad trunk-listing
 
 signoff-layout:
 	mkdir -p $(LAYOUT_OUT) && rm -f $(LAYOUT_OUT)/*.log $(LAYOUT_OUT)/*.txt $(LAYOUT_OUT)/*.figures
@@ -40,6 +40,27 @@ signoff-layout:
 	@if [ -s $(LAYOUT_OUT)/failed.txt ]; then echo "layout checks failed:"; cat $(LAYOUT_OUT)/failed.txt; exit 1; fi
 	@echo "layout checks: all passed"
 
+# clock-trunk listing of both levels
+TRUNK_LISTING_OUT ?= $(BUILD)/signoff_own/trunk_listing
+
+# arguments: level, database, trunk layers
+define trunk_listing_level
+	cd $(LLC_ROOT) && env $(LAYOUT_ENV) CHECK_ODB=$(2) $(3) TRUNK_LISTING=$(TRUNK_LISTING_OUT)/$(1).txt \
+		TRUNK_TOTALS=$(TRUNK_LISTING_OUT)/totals.txt $(LAYOUT_RUN) $(LAYOUT_CHECKS)/clock_trunk.tcl \
+		> $(TRUNK_LISTING_OUT)/$(1).log 2>&1; \
+	status=$$?; grep -E "^(FAIL|clock_trunk) " $(TRUNK_LISTING_OUT)/$(1).log; \
+	if [ $$status -ne 0 ] || ! tail -1 $(TRUNK_LISTING_OUT)/$(1).log | grep -q -E " PASS$$"; then \
+		echo "$(1): exit $$status" >> $(TRUNK_LISTING_OUT)/failed.txt; fi
+endef
+
+trunk-listing:
+	rm -rf $(TRUNK_LISTING_OUT) && mkdir -p $(TRUNK_LISTING_OUT) && touch $(TRUNK_LISTING_OUT)/failed.txt
+	@$(call trunk_listing_level,llc_bank,$(LAYOUT_BANK_ODB),$(BANK_TRUNK_ENV))
+	@$(call trunk_listing_level,llc_slice,$(LAYOUT_TOP_ODB),$(TOP_TRUNK_ENV))
+	@cat $(TRUNK_LISTING_OUT)/totals.txt
+	@if [ -s $(TRUNK_LISTING_OUT)/failed.txt ]; then echo "trunk listing failed:"; cat $(TRUNK_LISTING_OUT)/failed.txt; exit 1; fi
+	@echo "trunk listing: both levels passed"
+
 # arguments: case name, input database, edit script, environment of the edit
 define layout_derive
 	@cd $(LLC_ROOT) && env CASE_IN=$(2) CASE_OUT=$(LAYOUT_BAD)/$(1).odb $(4) $(LAYOUT_RUN) $(LAYOUT_CASES)/$(3) \
@@ -54,6 +75,23 @@ define layout_case
 	else echo "$(1): exit $$status, not as expected: $$last" | tee -a $(LAYOUT_BAD)/unexpected.txt; fi
 endef
 
+# arguments: case name; the net that the edit moved must have a row in the off-layer column
+define trunk_net_listed_off
+	@net=$$(sed -n 's/^case net: //p' $(LAYOUT_BAD)/$(1)_derive.log); \
+	awk -v net="$$net" '$$1 == net && $$9 != "-" {found = 1} END {exit !found}' $(LAYOUT_BAD)/$(1).txt \
+		&& echo "$(1): net $$net listed off its layers" \
+		|| echo "$(1): net '$$net' not listed off its layers" | tee -a $(LAYOUT_BAD)/unexpected.txt
+endef
+
+# arguments: case name, net of the clock pin; the edited gate must be the one gate reported as not reached
+define trunk_gate_missed
+	@gate=$$(sed -n 's/^case gate: //p' $(LAYOUT_BAD)/$(1)_derive.log); \
+	count=$$(grep -c "^clock gate not reached: " $(LAYOUT_BAD)/$(1).log); \
+	if [ -n "$$gate" ] && [ $$count -eq 1 ] && grep -F "clock gate not reached: $$gate (" $(LAYOUT_BAD)/$(1).log \
+		| grep -q -E "clock pin on $(2)\)$$"; then echo "$(1): gate $$gate reported as not reached"; \
+	else echo "$(1): gate '$$gate' not the one gate reported, $$count reported" | tee -a $(LAYOUT_BAD)/unexpected.txt; fi
+endef
+
 signoff-layout-bad:
 	rm -rf $(LAYOUT_BAD) && mkdir -p $(LAYOUT_BAD) && touch $(LAYOUT_BAD)/unexpected.txt
 	$(call layout_derive,slvt_swap,$(LAYOUT_BANK_ODB),layout_slvt_swap.tcl)
@@ -65,6 +103,10 @@ signoff-layout-bad:
 	$(call layout_derive,trunk_unrouted,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=unrouted CASE_TRUNK_LAYER=M5)
 	$(call layout_derive,top_trunk_clean,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=clean CASE_TRUNK_LAYER=M6)
 	$(call layout_derive,top_trunk_stray,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=stray CASE_TRUNK_LAYER=M6)
+	$(call layout_derive,trunk_mixed,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=mixed CASE_TRUNK_LAYER=M5)
+	$(call layout_derive,top_trunk_mixed,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=mixed CASE_TRUNK_LAYER=M6)
+	$(call layout_derive,trunk_detached,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=detached CASE_TRUNK_LAYER=M5)
+	$(call layout_derive,top_trunk_hidden,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=hidden CASE_TRUNK_LAYER=M6)
 	$(call layout_case,slvt_swap,CHECK_ODB=$(LAYOUT_BAD)/slvt_swap.odb,slvt_share.tcl,1,^slvt_share_pct llc_bank [0-9.]+ limit 25 FAIL$$)
 	$(call layout_case,slvt_figures,CHECK_ODB=$(LAYOUT_TOP_ODB) \
 		PARTITION_FIGURES=$(LAYOUT_CASES)/layout_slvt_figures.txt,slvt_share.tcl,1,^slvt_share_pct whole unknown limit 25 FAIL$$)
@@ -77,15 +119,27 @@ signoff-layout-bad:
 	@grep -q -E "^channel_um south [0-9.]+ between .* PASS$$" $(LAYOUT_BAD)/channel_move.log || echo "channel_move: south channel not passed" >> $(LAYOUT_BAD)/unexpected.txt
 	@grep -q -E "^aspect llc_slice [0-9.]+ limit 0.9 to 1.1 FAIL$$" $(LAYOUT_BAD)/channel_move.log || echo "channel_move: aspect not failed" >> $(LAYOUT_BAD)/unexpected.txt
 	$(call layout_case,trunk_clean,CHECK_ODB=$(LAYOUT_BAD)/trunk_clean.odb $(BANK_TRUNK_ENV) \
-		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_clean.txt,clock_trunk.tcl,0,off_segments 0 unrouted_nets 0 PASS$$)
+		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_clean.txt,clock_trunk.tcl,0,gates_reached ([0-9]+) of \1 off_segments 0 unrouted_nets 0 PASS$$)
 	$(call layout_case,trunk_stray,CHECK_ODB=$(LAYOUT_BAD)/trunk_stray.odb $(BANK_TRUNK_ENV) \
-		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_stray.txt,clock_trunk.tcl,1,off_segments 1 unrouted_nets 0 FAIL$$)
+		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_stray.txt,clock_trunk.tcl,1,gates_reached ([0-9]+) of \1 off_segments 1 unrouted_nets 0 FAIL$$)
 	$(call layout_case,trunk_unrouted,CHECK_ODB=$(LAYOUT_BAD)/trunk_unrouted.odb $(BANK_TRUNK_ENV) \
-		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_unrouted.txt,clock_trunk.tcl,1,off_segments 0 unrouted_nets 1 FAIL$$)
+		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_unrouted.txt,clock_trunk.tcl,1,gates_reached ([0-9]+) of \1 off_segments 0 unrouted_nets 1 FAIL$$)
 	$(call layout_case,top_trunk_clean,CHECK_ODB=$(LAYOUT_BAD)/top_trunk_clean.odb $(TOP_TRUNK_ENV) \
-		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_clean.txt,clock_trunk.tcl,0,off_segments 0 unrouted_nets 0 PASS$$)
+		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_clean.txt,clock_trunk.tcl,0,gates_reached ([0-9]+) of \1 off_segments 0 unrouted_nets 0 PASS$$)
 	$(call layout_case,top_trunk_stray,CHECK_ODB=$(LAYOUT_BAD)/top_trunk_stray.odb $(TOP_TRUNK_ENV) \
-		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_stray.txt,clock_trunk.tcl,1,off_segments 1 unrouted_nets 0 FAIL$$)
+		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_stray.txt,clock_trunk.tcl,1,gates_reached ([0-9]+) of \1 off_segments 1 unrouted_nets 0 FAIL$$)
+	$(call layout_case,trunk_mixed,CHECK_ODB=$(LAYOUT_BAD)/trunk_mixed.odb $(BANK_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_mixed.txt,clock_trunk.tcl,1,gates_reached ([0-9]+) of \1 off_segments 1 unrouted_nets 0 FAIL$$)
+	$(call trunk_net_listed_off,trunk_mixed)
+	$(call layout_case,top_trunk_mixed,CHECK_ODB=$(LAYOUT_BAD)/top_trunk_mixed.odb $(TOP_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_mixed.txt,clock_trunk.tcl,1,gates_reached ([0-9]+) of \1 off_segments 1 unrouted_nets 0 FAIL$$)
+	$(call trunk_net_listed_off,top_trunk_mixed)
+	$(call layout_case,trunk_detached,CHECK_ODB=$(LAYOUT_BAD)/trunk_detached.odb $(BANK_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_detached.txt,clock_trunk.tcl,1,gates_reached [0-9]+ of [0-9]+ off_segments 0 unrouted_nets 0 FAIL$$)
+	$(call trunk_gate_missed,trunk_detached,no net)
+	$(call layout_case,top_trunk_hidden,CHECK_ODB=$(LAYOUT_BAD)/top_trunk_hidden.odb $(TOP_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_hidden.txt,clock_trunk.tcl,1,gates_reached [0-9]+ of [0-9]+ off_segments 0 unrouted_nets 0 FAIL$$)
+	$(call trunk_gate_missed,top_trunk_hidden,case_clock_and_out)
 	$(call layout_case,missing_slvt,CHECK_ODB=$(LAYOUT_BAD)/missing.odb,slvt_share.tcl,1,FAIL$$)
 	$(call layout_case,missing_hold,CHECK_ODB=$(LAYOUT_BAD)/missing.odb,hold_buffers.tcl,1,FAIL$$)
 	$(call layout_case,missing_floorplan,CHECK_ODB=$(LAYOUT_BAD)/missing.odb CHECK_STAGE=final,floorplan_figures.tcl,1,FAIL$$)
