@@ -68,7 +68,57 @@ ps, which no setting reached.
 Sign-off
 --------
 
-SIGNOFF_RESULT
+The sign-off command then ran whole on this bank in all four modes, on its
+final DEF and GDS and its synthesized netlist. Verdict: SIGNOFF FAIL, 21
+groups passed. The figures below are those of the command's report of that
+run, which is not part of the repository.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - verdict
+     - report lines
+   * - lock, placement, size, structure, design, grid, equiv, lvs, crossings, coverage, bench, parasitics, slack, corners, rtl, routing, macros, power, ir, gatesim, drc
+     - PASS
+     - ``setup_slack_ns=0.04962 hold_slack_ns=0.011326`` over every mode and corner; ``router_violations`` 0, ``ir_drop_pct`` 0.227, ``drc_stock_markers`` 62,081 in rules that stock blocks break too
+   * - electrical
+     - FAIL, 24 of 25
+     - ``fail port_buffers: 7 ports meet logic with no buffer or pad between: inject_bit_a[4], inject_bit_a[5], inject_bit_a[6], inject_bit_a[7], inject_bit_b[4] and 2 more``
+   * - mutants
+     - FAIL, 1 of 2
+     - ``fail all: 83.333 % (at least 85), 25 of 30 caught``
+   * - sdc, exceptions, clocks, constrained
+     - ERROR
+     - ``error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)``, the timer's audit in ``func`` at SS
+   * - record
+     - ERROR
+     - ``runs/signoff.csv has no row for llc_bank: run once with --record, and commit it``
+   * - frozen, rebuilt, antenna, levels, goals, faults
+     - not applicable
+     -
+
+The slack and corners groups note that paths through the SRAM macros are
+estimates, because the macros' timing views are typical only. Line and
+branch coverage were both 100%, and the synthesized netlist held 29,428
+cells.
+
+Each failure was followed up after the run:
+
+* ``electrical``: the repairs after the tree had taken out the port buffers
+  of the seven inputs. Run ``bank_route_3`` gives each switching input a
+  buffer after the last repair.
+* ``mutants``: the testbench now flips every bit of a data word alone and
+  with its neighbour and puts a single tag error in each way of a set
+  (commit 3f02910), for the survivors in the injection bit compare, the
+  first tag error and the queue's dependence on a freeing entry.
+* ``sdc``, ``exceptions``, ``clocks``, ``constrained``: these stand in
+  ``signoff/pending`` as tool rows. The likely cause is the four inputs
+  that reach the bank gate's enable straight from the ports, where a search
+  from the port does not end.
+* ``record``: a run with ``--record`` wrote the synthesized cell count to
+  ``runs/signoff.csv``, which is all that it holds for the bank. The other
+  figures of this run were not recorded there.
 
 Not checked here
 ----------------
