@@ -1747,8 +1747,38 @@ module llc_slice_tb;
       model_mode = 1;
       request_rate = 100;
       apb_write(REG_CTRL, 32'h0);
+
+      // every WAYMASK bit at 0 and at 1, read back and in use
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int i = 0; i < 16; i++) begin
+          masks[i] = 16'hA5F0 ^ {4{4'(i)}};
+          if (pass == 1)
+            masks[i] = ~masks[i];
+          apb_write(REG_WAYMASK + 12'(4 * i), {16'h0, masks[i]});
+        end
+        for (int i = 0; i < 16; i++)
+          apb_expect(REG_WAYMASK + 12'(4 * i), {16'h0, masks[i]}, 32'hFFFF, $sformatf("WAYMASK[%0d] read back", i));
+        for (int i = 0; i < 16; i++)
+          wait_activemask(i, masks[i], $sformatf("WAYMASK[%0d] in use", i));
+      end
+
+      // ID 10 kept off way 0
       for (int i = 0; i < 16; i++)
         masks[i] = 16'hFFFF;
+      masks[10] = 16'hFFFE;
+      masks[11] = 16'h0001;
+      set_masks(masks);
+      for (int i = 0; i < 16; i++)
+        step(OP_WRITE, line_at(1, 3, 32'hF00 + i), 10, txn);
+      message_log.delete();
+      step(OP_WRITE, line_at(1, 3, 32'hF10), 11, txn);
+      if (message_log.size() != 0)
+        check_fail($sformatf("the WRITE on way 0 sent %0d messages after ID 10 filled its 15 ways", message_log.size()));
+      step(OP_READ, line_at(1, 3, 32'hF10), 11, txn);
+      step(OP_READ, line_at(1, 3, 32'hF10), 10, txn);
+
+      masks[10] = 16'hFFFF;
+      masks[11] = 16'hFFFF;
       masks[2] = 16'h0001;
       masks[3] = 16'h0000;
       set_masks(masks);
