@@ -266,10 +266,22 @@ a trunk of seven LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
 the north channel's repeater station nearer the band, one root buffer for
 each side at the band's middle, one halfway along each side's leg and one
 between each side's two partition pins. The trunk's nets in the band are
-routed at twice the width and spacing on M6 and M7. The tree of the top's own registers is then delayed by buffers in
-front of its root until its registers see the clock a partition's own
-median latency (310 ps) after the partition pins, so that both levels' registers stand
-in one window.
+routed at twice the width and spacing on M6 and M7.
+
+The top's tree is built in two halves, west and east of the north channel,
+and each half hangs from its side's last trunk buffer, next to the partition
+pins. The trunk is then common to a bank's registers and the top's registers
+on its side, and only the bank's own tree and the top's half stand apart.
+Each half is brought level with the banks by BUFx6f buffers in front of it,
+until the mean clock arrival at its registers is the side's partition pins
+plus the bank's mean register latency. That latency is read from the routed
+bank with its slow timing view, without derates, and written beside the view.
+The two parts are built from the same LVT buffer family, so that they scale
+alike between the corners.
+
+Hold repair at both levels keeps 6 ps beyond the 8 ps hold uncertainty, for
+the difference between hold timed on a partition's views or alone and hold
+timed flat.
 
 The bank gate stops the whole bank while its queue, pipelines, MSHRs and
 FIFO are empty and no request or fill is arriving, which holds idle power
@@ -414,8 +426,9 @@ Power
 
 The partitions' grids use M1 and M2 rails with M5 and M6 straps and have
 their supply pins on M6. The band uses the same lower grid. The top's own
-grid uses M8 and M9 and reaches the M6 straps of the partitions and the band
-by via stacks where M9 crosses them. The static IR-drop limit of 3% per rail
+grid uses M7, M8 and M9. Its M7 straps, 0.544 um wide, run under the M9
+straps and take the mesh down to the M6 straps of the partitions and the
+band where they cross, one via layer at a time. The static IR-drop limit of 3% per rail
 is shared as 2.0% for the top and 1.0% for each partition, because the drops
 of the two levels add.
 

@@ -13,4 +13,4 @@ export PRE_CTS_TCL = $(LLC_BANK_FLOW)/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(LLC_BANK_FLOW)/cts_repair.tcl
 export LLC_SDC_FILE = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6

@@ -1,67 +1,182 @@
-# the top's registers are brought level with the banks' registers, whose clock arrives a bank's own latency
-# after its partition pin, by buffers in front of the root of the top's tree
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+source [file join [file dirname [info script]] geometry.tcl]
+
+# each half of the top's tree hangs from its side's partition trunk buffer, next to the partition pins, so
+# that the trunk is common to the banks' and the top's registers; the halves are brought level with the
+# banks' registers, whose clock arrives a bank's own latency after its partition pin
+set delay_master [$db findMaster BUFx6f_ASAP7_75t_L]
+if { ![info exists ::env(LLC_BANK_LATENCY)] || ![string is double -strict $::env(LLC_BANK_LATENCY)] } {
+  utl::error FLW 866 "no bank latency from the bank's slow timing view"
+}
 set bank_latency $::env(LLC_BANK_LATENCY)
 
-proc top_register_mean {} {
-  set total 0.0
-  set count 0
-  foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
-    if { [get_property [get_cells -of_objects $pin] is_macro] } {
+proc is_clock_cell { inst } {
+  return [regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]
+}
+
+# register clock pins below a net of the tree, through buffers and clock gates
+proc tree_sinks { net } {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] != "CLOCK" } {
       continue
     }
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
-    incr count
+    if { [$iterm getIoType] != "INPUT" } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { [is_clock_cell $inst] } {
+      foreach output [$inst getITerms] {
+        if { [$output getIoType] == "OUTPUT" && [$output getNet] != "NULL" } {
+          lappend sinks {*}[tree_sinks [$output getNet]]
+        }
+      }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
   }
-  return [expr { $total / $count }]
+  return $sinks
 }
 
-proc partition_pin_mean {} {
+proc mean_arrival { pin_names } {
   set total 0.0
-  set pins [get_pins u_bank*/clk]
-  foreach pin $pins {
-    set total [expr { $total + [get_property $pin arrival_max_rise] }]
+  foreach name $pin_names {
+    set total [expr { $total + [get_property [get_pins $name] arrival_max_rise] }]
   }
-  return [expr { $total / [llength $pins] }]
+  return [expr { $total / [llength $pin_names] }]
 }
 
-# each new buffer goes next to the feed, ahead of those already in
-# the net that fed the partition pins before the tree feeds the top's tree alone now
+proc driver_inst { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm getIoType] == "OUTPUT" } {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+# the root of the top's tree is the one load of the net that fed the partition pins before the tree
 set feed [$block findNet $::partition_clock_net]
-set roots {}
+set root "NULL"
 foreach iterm [$feed getITerms] {
-  if { [$iterm isInputSignal] } {
-    lappend roots $iterm
+  if { [$iterm getIoType] == "INPUT" } {
+    set root [$iterm getInst]
   }
 }
-lassign [[lindex $roots 0] getAvgXY] found root_x root_y
+if { $root == "NULL" } {
+  utl::error FLW 864 "no root buffer on $::partition_clock_net"
+}
+set root_net [[$root findITerm Y] getNet]
 
-unset_timing_derate
-estimate_parasitics -placement
-set target [expr { [partition_pin_mean] + $bank_latency }]
-set added 0
-while { $added < 16 && [top_register_mean] < $target - 8.0 } {
-  set inst [odb::dbInst_create $block $delay_master clk_top_delay$added]
-  $inst setLocation $root_x [expr { $root_y + $added * 270 }]
-  $inst setPlacementStatus PLACED
-  set output_net [odb::dbNet_create $block clk_top_delay${added}_out]
-  $output_net setSigType CLOCK
-  foreach iterm $roots {
-    $iterm disconnect
-    $iterm connect $output_net
-  }
-  set held [$feed isDoNotTouch]
-  $feed setDoNotTouch 0
-  [$inst findITerm A] connect $feed
-  $feed setDoNotTouch $held
-  [$inst findITerm Y] connect $output_net
-  set roots [list [$inst findITerm A]]
-  incr added
-  estimate_parasitics -placement
+# the root's loads go to the side of the channel they stand on
+foreach side { west east } {
+  set halves($side) {}
 }
-puts [format "top tree: %d delay buffers, registers at %.1f ps, partition pins at %.1f ps, target %.1f ps" \
-  $added [top_register_mean] [partition_pin_mean] $target]
+foreach iterm [$root_net getITerms] {
+  if { [$iterm getIoType] != "INPUT" } {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set side [expr { $x / double($dbu) < $channel_middle ? "west" : "east" }]
+  lappend halves($side) $iterm
+}
+
+foreach side { west east } {
+  if { ![llength $halves($side)] } {
+    utl::error FLW 865 "the top's tree has no branch on the $side side"
+  }
+  set trunk [$block findInst clk_trunk_${side}]
+  set trunk_net [[$trunk findITerm Y] getNet]
+  lassign [$trunk getLocation] trunk_x trunk_y
+
+  # a net of its own for the half, fed by the trunk buffer's net for now
+  set half_net [odb::dbNet_create $block clk_top_${side}]
+  $half_net setSigType CLOCK
+  foreach iterm $halves($side) {
+    $iterm disconnect
+    $iterm connect $half_net
+  }
+  set sinks($side) [tree_sinks $half_net]
+  set feeds($side) [list $trunk_net $half_net $trunk_x $trunk_y]
+  puts "top tree $side half: [llength $halves($side)] branches, [llength $sinks($side)] registers"
+}
+
+# the old root and the port's repeater chain in front of it now drive nothing
+set inst $root
+while { $inst != "NULL" } {
+  set output_net [[$inst findITerm Y] getNet]
+  set loads 0
+  if { $output_net != "NULL" } {
+    foreach iterm [$output_net getITerms] {
+      if { [$iterm getIoType] == "INPUT" } {
+        incr loads
+      }
+    }
+    incr loads [llength [$output_net getBTerms]]
+  }
+  if { $loads } {
+    break
+  }
+  set input_net [[$inst findITerm A] getNet]
+  puts "removed [$inst getName] ([[$inst getMaster] getName]), which drove nothing"
+  $inst setDoNotTouch 0
+  if { $input_net != "NULL" } {
+    $input_net setDoNotTouch 0
+  }
+  odb::dbInst_destroy $inst
+  if { $output_net != "NULL" } {
+    $output_net setDoNotTouch 0
+    odb::dbNet_destroy $output_net
+  }
+  if { $input_net == "NULL" || [llength [$input_net getBTerms]] } {
+    break
+  }
+  set inst [driver_inst $input_net]
+}
+
+# each half starts straight on its trunk net, and delay buffers go in ahead of it until its registers'
+# mean arrival reaches the side's partition pins plus the bank's latency, read without derates
+unset_timing_derate
+foreach side { west east } {
+  lassign $feeds($side) trunk_net half_net trunk_x trunk_y
+  set head [$half_net getITerms]
+  set pins [lmap iterm [$trunk_net getITerms] {
+    if { [[$iterm getInst] getMaster] != [$db findMaster llc_bank] } continue
+    string cat [[$iterm getInst] getName]/clk
+  }]
+
+  # the half's loads join the trunk net until the first delay buffer is in
+  set loads [$half_net getITerms]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $trunk_net
+  }
+  estimate_parasitics -placement
+  set target [expr { [mean_arrival $pins] + $bank_latency }]
+  set added 0
+  set last_input $loads
+  while { $added < 12 && [mean_arrival $sinks($side)] < $target - 12.0 } {
+    set name clk_top_${side}_delay$added
+    set inst [odb::dbInst_create $block $delay_master $name]
+    $inst setLocation [expr { round($trunk_x) }] [expr { round($trunk_y + ($added + 1) * 270) }]
+    $inst setPlacementStatus PLACED
+    set output_net [odb::dbNet_create $block ${name}_out]
+    $output_net setSigType CLOCK
+    foreach iterm $last_input {
+      $iterm disconnect
+      $iterm connect $output_net
+    }
+    [$inst findITerm A] connect $trunk_net
+    [$inst findITerm Y] connect $output_net
+    set last_input [list [$inst findITerm A]]
+    incr added
+    estimate_parasitics -placement
+  }
+  odb::dbNet_destroy $half_net
+  puts [format "top tree %s half: %d delay buffers, registers at %.1f ps, partition pins at %.1f ps, target %.1f ps" \
+    $side $added [mean_arrival $sinks($side)] [mean_arrival $pins] $target]
+}
 detailed_placement
 global_connect

@@ -75,8 +75,9 @@ export CTS_ROOT_BUF = BUFx12f_ASAP7_75t_L
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {$(CTS_BUF_LIST)} \
 	-root_buf $(CTS_ROOT_BUF) -max_skew 50
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
-# median register clock arrival inside the routed bank from its clock pin, slow corner without derates
-export LLC_BANK_LATENCY = 310
+# mean register clock arrival inside the bank from its clock pin, slow corner without derates, written with
+# the bank's slow timing view
+export LLC_BANK_LATENCY = $(shell cat $(BANK_ABSTRACT_DIR)/llc_bank_latency_slow.txt 2>/dev/null)
 export SKIP_CTS_REPAIR_TIMING = 1
 export LLC_SDC_FILE = $(PROJECT_DIR)/constraints/llc_slice.sdc
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts_repair.tcl
@@ -87,7 +88,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_layers.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
-export HOLD_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
 
 # detailed route and the final views, with the partition's layout merged in
 export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/../common/route_finish.tcl

@@ -27,17 +27,26 @@ add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_spacing -p
   -offset $m8_offset -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -pitch $pair_pitch \
   -offset $m9_offset -starts_with POWER
+
+# M7 straps under the M9 straps carry the mesh down to the M6 straps one layer at a time: a stack from M6
+# straight to M9 drew its V6 cuts 34 nm apart and an M7 landing across the M7 direction where an M8 strap
+# crossed as well (V6.S.1-2-3 and M7.W.2 in run top_signoff_2)
+set m7_width 0.544
+set m7_offset [expr { $m9_offset + ($strap_width - $m7_width) / 2.0 }]
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr { $strap_width + $pair_spacing - $m7_width }] \
+  -pitch $pair_pitch -offset $m7_offset -starts_with POWER
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
 
 # the deck wants wider cut spacing on V6 and V8 than pdngen draws by default
-add_pdn_connect -grid top -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# partitions take M9 down to their M6 supply pins where the straps cross
+# partitions take the M7 straps down to their M6 supply pins where the straps cross
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells llc_bank
-add_pdn_connect -grid banks -layers {M6 M9} -cut_pitch 0.114
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
 
 # band SRAMs have their supply pins on M4 under the band's M5 straps
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells {fakeram7_64x256 fakeram7_256x32} \
