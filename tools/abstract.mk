@@ -26,6 +26,7 @@ $(ABSTRACT_TARGETS): bank-abstract-%: bank-derates
 		cd $(LLC_ROOT) && env ABSTRACT_LIBS="$(call corner_libs,$*)" ABSTRACT_ODB=$(BANK_ABSTRACT_ODB) \
 			ABSTRACT_SDC=$(BANK_ABSTRACT_DIR)/llc_bank_views_$*.sdc ABSTRACT_LIBRARY=$(BANK_TOP)_$* $(BANK_ABSTRACT_RC) \
 			ABSTRACT_LIB=$(BANK_ABSTRACT_DIR)/$(BANK_TOP)_$*.lib \
+			ABSTRACT_LATENCY=$(BANK_ABSTRACT_DIR)/$(BANK_TOP)_latency_$*.txt \
 			$(if $(filter slow,$*),ABSTRACT_LEF=$(BANK_ABSTRACT_DIR)/$(BANK_TOP).lef) \
 			PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LLC_DERATE_DIR=$(DERATE_DIR) \
 			SIGNOFF_MODE=func SIGNOFF_ROLE=$* SCAN_EN_FREE=1 \

@@ -28,7 +28,8 @@ TOP_CHECK_ENV = MAX_ROUTING_LAYER=$(TOP_MAX_LAYER)
 TOP_HOOKS = $(addprefix $(LLC_ROOT)/flow/llc_slice/,geometry.tcl floorplan.tcl pins.tcl macros.tcl regions.tcl \
 	lift_regions.tcl tapcell.tcl pdn.tcl supply.tcl scan_swap.tcl scan_stitch.tcl) \
 	$(addprefix $(LLC_ROOT)/flow/common/,scan_swap.tcl dont_use.tcl)
-TOP_VIEWS = $(BANK_ABSTRACT_DIR)/llc_bank.lef $(foreach corner,slow fast,$(BANK_ABSTRACT_DIR)/llc_bank_$(corner).lib)
+TOP_VIEWS = $(BANK_ABSTRACT_DIR)/llc_bank.lef $(foreach corner,slow fast,$(BANK_ABSTRACT_DIR)/llc_bank_$(corner).lib \
+	$(BANK_ABSTRACT_DIR)/llc_bank_latency_$(corner).txt)
 
 # floorplan, grid and placement from the synthesized netlist, each stage saved by the flow
 top-place: top-synth bank-abstract
