@@ -1,5 +1,6 @@
 include = "signoff/llc_bank.limits.toml"
 design = "designs/llc_bank.json"
+patience = 3
 
 [files]
 synth = "build/flow_bank/synth/llc_bank.v"
