@@ -9,6 +9,7 @@ include tools/checks_layout.mk
 include tools/checks_sim.mk
 include tools/checks_power.mk
 include tools/checks_drop.mk
+include tools/handoff.mk
 include model/model.mk
 
 .PHONY: all bench ci ci-flow ci-function ci-early-bank ci-early-top signoff pictures clean
@@ -63,7 +64,7 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(BUILD)/ci $(BUILD)/flow_bank $(BUILD)/flow_top $(BUILD)/model $(BUILD)/signoff_own
+	rm -rf $(BUILD)/ci $(BUILD)/flow_bank $(BUILD)/flow_top $(BUILD)/model $(BUILD)/signoff_own $(BUILD)/handoff $(BUILD)/handoff_work
 
 # layout pictures for the documents, from the placed and the final DEF of each level
 PICTURE_LEFS = $(PLATFORM_LEFS)
