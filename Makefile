@@ -50,7 +50,8 @@ ci-early-top: bank-place
 # sign-off from a clean checkout: the bank to its layout and views, the top on the routed bank's views, the
 # sign-off command on each level in every mode, then the project's own checks and their bad inputs; every
 # part runs, and the target fails if any part failed
-OWN_CHECKS := signoff-timing signoff-layout signoff-placement signoff-scan signoff-reset signoff-power signoff-drop
+OWN_CHECKS := signoff-timing derate-reports signoff-layout trunk-listing signoff-placement signoff-scan signoff-reset \
+	signoff-power signoff-drop
 OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-placement-bad signoff-sim-bad signoff-power-bad signoff-drop-bad
 signoff:
 	status=0; \

@@ -2,6 +2,22 @@
 foreach lib $::env(TIMING_LIBS) {
     read_liberty $lib
 }
+# a partition timed from its view instead of its netlist
+set view_libraries {}
+if {[info exists ::env(TIMING_BLOCK_LIBS)]} {
+    set cell_libraries [lmap library [get_libs *] { get_name $library }]
+    foreach lib $::env(TIMING_BLOCK_LIBS) {
+        if {![file readable $lib]} {
+            error "no partition view $lib"
+        }
+        read_liberty $lib
+    }
+    foreach library [get_libs *] {
+        if {[get_name $library] ni $cell_libraries} {
+            lappend view_libraries [get_name $library]
+        }
+    }
+}
 
 # netlists
 foreach netlist $::env(TIMING_NETLISTS) {
@@ -11,17 +27,30 @@ link_design -hier $::env(TIMING_TOP)
 
 # cells without timing
 # fill, decap and tap cells have no Liberty and link as empty boxes. any other cell that does is an error,
-# because its paths would drop out of the analysis without a message
+# because its paths would drop out of the analysis without a message. the timer names a missing
+# Liberty cell NULL
 set boxed {}
 foreach cell [get_cells -hierarchical *] {
     if {[get_property $cell is_hierarchical]} continue
-    if {[get_property $cell liberty_cell] ne ""} continue
+    if {[get_property $cell liberty_cell] ni {"" NULL}} continue
     set master [get_property $cell ref_name]
     if {[regexp {^(FILLER|DECAP|TAPCELL)} $master]} continue
     dict incr boxed $master
 }
 if {[dict size $boxed]} {
     error "cells without a Liberty view: $boxed"
+}
+
+set view_instances {}
+foreach cell [get_cells *] {
+    if {[get_property $cell is_hierarchical]} continue
+    set lib_cell [get_property $cell liberty_cell]
+    if {$lib_cell ni {"" NULL} && [lindex [split [get_full_name $lib_cell] /] 0] in $view_libraries} {
+        lappend view_instances $cell
+    }
+}
+if {[llength $view_libraries] && ![llength $view_instances]} {
+    error "no instance is timed from the partition views $view_libraries"
 }
 
 # parasitics

@@ -1,7 +1,7 @@
 set check_dir [file dirname [info script]]
 set failures {}
 
-# derate_report and clock_tree remove the derates once they have read them, so the order is fixed
+# clock_tree removes the derates once it has read them, so it runs last
 set order {flat_timing derate_report clock_tree}
 set checks {}
 foreach check $::env(TIMING_CHECKS) {

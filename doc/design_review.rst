@@ -126,3 +126,13 @@ the scripts and records of the first full sign-off pass.
      - The clock-trunk check counted a net as trunk only while it reached no register, so the bank's clock-pin net, which feeds the bank gate and the reset register, was left out of the listing and free of the layer rule, and at the top a tree net that drove a gate and one flop was skipped. The number of clock gates reached was never compared with the number of gates.
      - Every net on the clock path from the root to a partition clock pin or to any clock gate is trunk, whatever else it drives, and the check fails when it reaches fewer gates than stand on ``clk``.
      - trunk check and its bad inputs (a gate-and-flop net off the layers, a detached gate, a gate behind logic)
+   * - R23
+     - medium
+     - The flat timing check timed setup only at the slow corner and hold only at the fast one, where the sign-off times both checks at both corners, and the derate check compared the timer's factors with values typed into it, so a change of the derate script would have gone unseen.
+     - Every session of the flat slice and of the bank checks setup and hold in its mode and corner, and the derate check reads the factors it expects from the written derate files and shows the derated delay of every arc on the worst paths.
+     - own timing checks and their bad inputs (hold at the slow corner, setup at the fast one, a session with no hold path, a cell without a timing view)
+   * - R24
+     - high
+     - The top's tree hung off the clock pin behind the port's repeaters and a chain of up to 16 BUFx2, balanced against a typed-in bank latency, so about 310 ps of clock path on each side of every boundary path was not common and the derates cost about 55 ps on each. The bank's timing views were written without the extracted wires, so the top's repairs saw the banks' outputs up to 420 ps early, padded hold on paths that flat timing did not need, and flat setup missed by 115.5 ps in run top_route_4.
+     - Each half of the top's tree hangs from its side's trunk buffer next to the partition pins and is balanced with the bank's tree cells against the latency that the bank's view session measures. The views read the extraction back before they are written.
+     - runs top_route_5 onwards; own flat timing at both corners
