@@ -68,3 +68,10 @@ foreach fraction { 0.333 0.667 } {
     lappend stations($side) [list $y0 [expr { $y0 + $station_depth }]]
   }
 }
+
+# top supply straps: M8 and M9 pairs, and M7 straps under the M9 straps as narrow as the M6 straps
+set strap_width 1.6
+set pair_spacing 4.4
+set pair_pitch 50.0
+set half_pair [expr { ($strap_width + $pair_spacing) / 2.0 }]
+set m7_width 0.288

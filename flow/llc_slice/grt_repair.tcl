@@ -43,4 +43,18 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
+
+# the repairs' new nets had no global routes when slew was last repaired, so their estimates were short:
+# in run top_route_4 the routed layout held 6,202 scan-enable pins over the slew limit where that repair
+# had seen 37 violations. Slew is repaired once more on the routed estimates, with a margin for the
+# detailed routes, and the changed nets are routed again
+set ::env(SCAN_EN_FREE) 1
+read_constraints func slow
+global_route -start_incremental
+repair_design -slew_margin 20
+detailed_placement
+global_route -end_incremental
+unset ::env(SCAN_EN_FREE)
+read_constraints func slow
+estimate_parasitics -global_routing
 write_guides $::env(RESULTS_DIR)/route.guide

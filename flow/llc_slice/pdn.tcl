@@ -6,11 +6,7 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top straps in pairs, one pair centred on the channels and one on the band
-set strap_width 1.6
-set pair_spacing 4.4
-set pair_pitch 50.0
 set band_middle [expr { ($band_bottom + $band_top) / 2.0 }]
-set half_pair [expr { ($strap_width + $pair_spacing) / 2.0 }]
 set m9_offset [expr { fmod($channel_middle - $half_pair, $pair_pitch) }]
 set m8_offset [expr { fmod($band_middle - $half_pair, $pair_pitch) }]
 
@@ -30,8 +26,8 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -p
 
 # M7 straps under the M9 straps carry the mesh down to the M6 straps one layer at a time: a stack from M6
 # straight to M9 drew its V6 cuts 34 nm apart and an M7 landing across the M7 direction where an M8 strap
-# crossed as well (V6.S.1-2-3 and M7.W.2 in run top_signoff_2)
-set m7_width 0.544
+# crossed as well (V6.S.1-2-3 and M7.W.2 in run top_signoff_2); the straps are as narrow as the M6 straps,
+# since at 0.544 um the pair in the north channel took enough M7 tracks to overflow its edge by 9 tracks
 set m7_offset [expr { $m9_offset + ($strap_width - $m7_width) / 2.0 }]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr { $strap_width + $pair_spacing - $m7_width }] \
   -pitch $pair_pitch -offset $m7_offset -starts_with POWER

@@ -16,6 +16,20 @@ set band_span "[expr { $band_bottom + $edge_margin }]-[expr { $band_top - $edge_
 set channel_margin 1.0
 set channel_span "[expr { $zone_left + $channel_margin }]-[expr { $zone_right - $channel_margin }]"
 
+# the channel's pins keep clear of the M7 straps under its pair of M9 straps, since a pin beside one was
+# shorted to the supply at the die's edge in the first route of run top_route_5; the 154 scan pins then
+# need every track of what is left
+set exclusions {-min_distance 1 -min_distance_in_tracks}
+foreach centre [list [expr { $channel_middle - $half_pair }] [expr { $channel_middle + $half_pair }]] {
+  set low [expr { $centre - $m7_width / 2.0 - 0.25 }]
+  set high [expr { $centre + $m7_width / 2.0 + 0.25 }]
+  foreach edge { top bottom } {
+    lappend exclusions -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+  }
+}
+set ::env(PLACE_PINS_ARGS) [concat [expr { [info exists ::env(PLACE_PINS_ARGS)] ? $::env(PLACE_PINS_ARGS) : "" }] \
+  $exclusions]
+
 set_io_pin_constraint -pin_names [port_names {mesh_*}] -region left:$band_span
 set_io_pin_constraint -pin_names [port_names {mem_*}] -region right:$band_span
 set_io_pin_constraint -pin_names [port_names {apb_* rst_n pclk presetn}] -region top:$channel_span

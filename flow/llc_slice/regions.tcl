@@ -179,6 +179,26 @@ foreach { side group y patterns } $edges {
     foreach inst [lrange $chain 1 end] {
       lappend hops [[$inst findITerm [expr { $input ? "A" : "Y" }]] getNet]
     }
+
+    # logic in the band that reads an output goes back to the driver's net: left behind the buffers, the
+    # APB read data fed its own read-back gates from the north edge with up to 435 ps of slew (top_route_4)
+    if { !$input } {
+      set driver_net [[[lindex $chain end] findITerm A] getNet]
+      set moved 0
+      foreach hop $hops {
+        foreach iterm [$hop getITerms] {
+          if { [$iterm getIoType] != "INPUT" || [lsearch -exact $chain [$iterm getInst]] >= 0 } {
+            continue
+          }
+          $iterm disconnect
+          $iterm connect $driver_net
+          incr moved
+        }
+      }
+      if { $moved } {
+        puts "$port_name: $moved loads in the band moved ahead of the edge buffers"
+      }
+    }
     foreach inst $chain {
       set_dont_touch [get_cells [$inst getName]]
     }
