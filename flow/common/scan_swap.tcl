@@ -24,7 +24,13 @@ foreach inst [$block getInsts] {
         }
         continue
     }
-    if {[lsearch -glob $excluded $name] >= 0} {
+    set skip 0
+    foreach pattern $excluded {
+        if {[string match $pattern $name]} {
+            set skip 1
+        }
+    }
+    if {$skip} {
         lappend left $name
         continue
     }

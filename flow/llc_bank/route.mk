@@ -7,4 +7,4 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export HOLD_SLACK_MARGIN = 6
 
 # detailed route
-export POST_DETAIL_ROUTE_TCL = $(LLC_COMMON_FLOW)/route_finish.tcl
+export POST_DETAIL_ROUTE_TCL = $(LLC_BANK_FLOW)/route_trunk.tcl

@@ -91,6 +91,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_ste
 export HOLD_SLACK_MARGIN = 6
 
 # detailed route and the final views, with the partition's layout merged in
-export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/../common/route_finish.tcl
+export POST_DETAIL_ROUTE_TCL = $(TOP_FLOW_DIR)/route_trunk.tcl
 export ADDITIONAL_GDS = $(BANK_LAYOUT_DIR)/llc_bank.gds
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final_report.tcl
