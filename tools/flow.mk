@@ -34,7 +34,7 @@ BANK_ORFS_MAKE = $(MAKE) --no-print-directory -C $(LLC_ROOT) -f $(FLOW_HOME)/Mak
 	DESIGN_CONFIG=$(BANK_CONFIG) WORK_HOME=$(BANK_ORFS) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(BANK_SYNTH)/$(BANK_TOP).v DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	LLC_DERATE_DIR=$(DERATE_DIR)
+	LLC_DERATE_DIR=$(DERATE_DIR) LLC_NET_LAYERS_TCL=$(LLC_ROOT)/tools/route_net_layers.tcl
 
 # a stage runs again only when the content of its inputs or the key of the stage before has changed
 # arguments: stage, input files, stage before, commands
@@ -85,7 +85,8 @@ bank-place: bank-floorplan
 BANK_CTS_CONFIG := $(LLC_ROOT)/flow/llc_bank/cts.mk
 BANK_ROUTE_CONFIG := $(LLC_ROOT)/flow/llc_bank/route.mk
 CTS_HOOKS := $(addprefix $(LLC_ROOT)/flow/,llc_bank/cts_prepare.tcl llc_bank/cts_repair.tcl common/port_buffers.tcl)
-ROUTE_HOOKS := $(addprefix $(LLC_ROOT)/flow/,llc_bank/route_layers.tcl common/route_finish.tcl)
+ROUTE_HOOKS := $(addprefix $(LLC_ROOT)/flow/,llc_bank/route_layers.tcl llc_bank/route_trunk.tcl common/trunk_nets.tcl common/route_finish.tcl) \
+	$(LLC_ROOT)/tools/route_net_layers.tcl
 BANK_FINAL := $(BANK_BUILD)/final
 BANK_CTS_MAKE = $(BANK_ORFS_MAKE) DESIGN_CONFIG=$(BANK_CTS_CONFIG)
 BANK_ROUTE_MAKE = $(BANK_ORFS_MAKE) DESIGN_CONFIG=$(BANK_ROUTE_CONFIG)

@@ -13,7 +13,8 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -C $(LLC_ROOT) -f $(FLOW_HOME)/Make
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_HOME=$(FLOW_HOME) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
-	BANK_ABSTRACT_DIR=$(BANK_ABSTRACT_DIR) LLC_DERATE_DIR=$(DERATE_DIR)
+	BANK_ABSTRACT_DIR=$(BANK_ABSTRACT_DIR) LLC_DERATE_DIR=$(DERATE_DIR) \
+	LLC_NET_LAYERS_TCL=$(LLC_ROOT)/tools/route_net_layers.tcl
 
 TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -76,7 +77,8 @@ top-cts: top-place
 	grep -A3 "^== slack" $(TOP_CHECKS)/cts_timing_func_slow.txt $(TOP_CHECKS)/cts_timing_func_fast.txt
 
 TOP_FINAL := $(TOP_BUILD)/final
-TOP_ROUTE_HOOKS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/route_layers.tcl llc_slice/grt_repair.tcl common/port_buffers.tcl common/route_finish.tcl)
+TOP_ROUTE_HOOKS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/route_layers.tcl llc_slice/grt_repair.tcl llc_slice/route_trunk.tcl \
+	common/port_buffers.tcl common/trunk_nets.tcl common/route_finish.tcl) $(LLC_ROOT)/tools/route_net_layers.tcl
 
 .PHONY: top-grt top-route top-final
 
