@@ -9,6 +9,25 @@ if { ![info exists ::env(LLC_BANK_LATENCY)] || ![string is double -strict $::env
 }
 set bank_latency $::env(LLC_BANK_LATENCY)
 
+set root_master [$db findMaster BUFx16f_ASAP7_75t_L]
+
+# a buffer placed in the band joins the exclusive region of the rows it stands in, or legalizing moves it out
+proc place_clock_buffer { inst x y } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set point_x [expr { round($x * $dbu) }]
+  set point_y [expr { round($y * $dbu) }]
+  $inst setLocation $point_x $point_y
+  $inst setPlacementStatus PLACED
+  foreach region [$block getRegions] {
+    foreach box [$region getBoundaries] {
+      if { $point_x >= [$box xMin] && $point_x < [$box xMax] && $point_y >= [$box yMin] && $point_y < [$box yMax] } {
+        [lindex [$region getGroups] 0] addInst $inst
+      }
+    }
+  }
+}
+
 proc is_clock_cell { inst } {
   return [regexp {^(BUF|INV|ICG|CKINV)} [[$inst getMaster] getName]]
 }
@@ -91,15 +110,26 @@ foreach side { west east } {
   set trunk_net [[$trunk findITerm Y] getNet]
   lassign [$trunk getLocation] trunk_x trunk_y
 
-  # a net of its own for the half, fed by the trunk buffer's net for now
+  # each half has a root buffer halfway from the trunk buffer to its branches: driven straight from the
+  # trunk buffer, the branches' 90 um of wire took their inputs to 82 ps of slew in run top_route_5
+  set branch_x 0.0
+  set branch_y 0.0
+  foreach iterm $halves($side) {
+    lassign [$iterm getAvgXY] found x y
+    set branch_x [expr { $branch_x + $x / double([llength $halves($side)]) }]
+    set branch_y [expr { $branch_y + $y / double([llength $halves($side)]) }]
+  }
+  set half_root [odb::dbInst_create $block $root_master clk_top_${side}_root]
+  place_clock_buffer $half_root [expr { ($trunk_x + $branch_x) / 2.0 / $dbu }] [expr { ($trunk_y + $branch_y) / 2.0 / $dbu }]
   set half_net [odb::dbNet_create $block clk_top_${side}]
   $half_net setSigType CLOCK
+  [$half_root findITerm Y] connect $half_net
   foreach iterm $halves($side) {
     $iterm disconnect
     $iterm connect $half_net
   }
   set sinks($side) [tree_sinks $half_net]
-  set feeds($side) [list $trunk_net $half_net $trunk_x $trunk_y]
+  set feeds($side) [list $trunk_net [$half_root findITerm A] $trunk_x $trunk_y]
   puts "top tree $side half: [llength $halves($side)] branches, [llength $sinks($side)] registers"
 }
 
@@ -140,28 +170,22 @@ while { $inst != "NULL" } {
 # mean arrival reaches the side's partition pins plus the bank's latency, read without derates
 unset_timing_derate
 foreach side { west east } {
-  lassign $feeds($side) trunk_net half_net trunk_x trunk_y
-  set head [$half_net getITerms]
+  lassign $feeds($side) trunk_net root_input trunk_x trunk_y
   set pins [lmap iterm [$trunk_net getITerms] {
     if { [[$iterm getInst] getMaster] != [$db findMaster llc_bank] } continue
     string cat [[$iterm getInst] getName]/clk
   }]
 
-  # the half's loads join the trunk net until the first delay buffer is in
-  set loads [$half_net getITerms]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $trunk_net
-  }
+  # the half's root joins the trunk net until the first delay buffer is in
+  $root_input connect $trunk_net
   estimate_parasitics -placement
   set target [expr { [mean_arrival $pins] + $bank_latency }]
   set added 0
-  set last_input $loads
+  set last_input [list $root_input]
   while { $added < 12 && [mean_arrival $sinks($side)] < $target - 12.0 } {
     set name clk_top_${side}_delay$added
     set inst [odb::dbInst_create $block $delay_master $name]
-    $inst setLocation [expr { round($trunk_x) }] [expr { round($trunk_y + ($added + 1) * 270) }]
-    $inst setPlacementStatus PLACED
+    place_clock_buffer $inst [expr { $trunk_x / double($dbu) }] [expr { ($trunk_y + ($added + 1) * 270) / double($dbu) }]
     set output_net [odb::dbNet_create $block ${name}_out]
     $output_net setSigType CLOCK
     foreach iterm $last_input {
@@ -174,7 +198,6 @@ foreach side { west east } {
     incr added
     estimate_parasitics -placement
   }
-  odb::dbNet_destroy $half_net
   puts [format "top tree %s half: %d delay buffers, registers at %.1f ps, partition pins at %.1f ps, target %.1f ps" \
     $side $added [mean_arrival $sinks($side)] [mean_arrival $pins] $target]
 }
