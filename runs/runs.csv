@@ -32,3 +32,7 @@ top_route_3b,2026-12-24,llc_slice,grt,,,,29,not run,,,pins 1 um from the channel
 top_route_3,2026-12-24,llc_slice,route,48.4,0.0,,0,0,,,wide rule on the band's trunk nets only; last slew repair with scan_en free; scan inputs' last hop left to the repairs
 bank_route_4,2026-12-24,llc_bank,route,16.9,0.0,,0,0,,,ICGx4 group gates and ICGx5 bank gate; BUFx6f-BUFx16f at most 100 um apart; insertion 291-343 ps at SS in a trial build of the same change
 top_route_4,2026-12-24,llc_slice,route,37.9,0.0,,0,0,,,on bank_route_4; the top's tree waits 310 ps; partition pins at 223.6 ps and top registers at 538.1 ps at the tree stage
+bank_route_5,2026-12-24,llc_bank,route,41.2,0.0,8.1,0,0,65423,36717,multiplied macro derates; hold margin 6 ps; own check setup +39.4 ps and hold +10.1 ps; its whole sign-off was stopped after 12 groups passed
+top_route_5a,2026-12-24,llc_slice,grt,,,,9,not run,,,each half of the top's tree on its side's trunk buffer; M7 straps of 0.544 um overflowed the north edge by 9 tracks; stopped at global route
+top_route_5,2026-12-24,llc_slice,route,,,,0,1,138046,276195,M7 straps of 0.288 um; one short of a pin beside a strap at the die's edge; flat setup +14.1 ps and hold +7.4 ps over that fault; hold cells 7.77% of the cell area; clock slew 81.9 ps at the half roots
+bank_route_6,2026-12-24,llc_bank,route,23.9,0.0,6.8,0,0,65276,36691,trunk nets on M5-M6 net by net and routed again where they left them; 0 trunk pieces below M5
