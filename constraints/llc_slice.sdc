@@ -115,9 +115,10 @@ if {!$shift} {
 }
 
 # resets
-# rst_n and presetn are asserted asynchronously and released through synchronizers, so they carry a bound
-# of one period of their own clock without latency and no hold check; in the shift modes scan_mode passes
-# rst_n round its synchronizer, and the bound is the shift clock's period
+# In the functional modes rst_n and presetn reach only the first stage of their synchronizers, one in each
+# clock domain, which samples them like any asynchronous input. They are bounded by one period of their own
+# clock without latency, and hold is not checked. In the shift modes scan_mode passes them round the
+# synchronizers to the registers' synchronous resets, and the bound is the shift clock's period.
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay 10000 -ignore_clock_latency -from [get_ports presetn]

@@ -136,3 +136,8 @@ the scripts and records of the first full sign-off pass.
      - The top's tree hung off the clock pin behind the port's repeaters and a chain of up to 16 BUFx2, balanced against a typed-in bank latency, so about 310 ps of clock path on each side of every boundary path was not common and the derates cost about 55 ps on each. The bank's timing views were written without the extracted wires, so the top's repairs saw the banks' outputs up to 420 ps early, padded hold on paths that flat timing did not need, and flat setup missed by 115.5 ps in run top_route_4.
      - Each half of the top's tree hangs from its side's trunk buffer next to the partition pins and is balanced with the bank's tree cells against the latency that the bank's view session measures. The views read the extraction back before they are written.
      - runs top_route_5 onwards; own flat timing at both corners
+   * - R25
+     - high
+     - The reset synchronizers cleared both stages asynchronously, so a falling ``rst_n`` or ``presetn`` reached the synchronous reset logic of about 2,000 registers and clock-gate enables in mid-cycle. The crossing check on the routed top reported presetn reaching the way-mask gates' enables and 1,982 more endpoints.
+     - Both stages sample the pin with no asynchronous clear, so each reset takes effect and ends on the second edge of its domain's clock, and a transfer in the edges before that is cleared by the reset. The ``scan_mode`` bypass passes the pin through one kept gate, and the stages stay plain flip-flops outside the chains.
+     - bench runs ``reset_domains``, ``reset_crossing`` and ``random_start`` (readies and valids judged from the fourth ``clk`` edge, ``apb_pready`` from the third ``pclk`` edge); crossing check item reset/rst_n

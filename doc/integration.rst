@@ -310,8 +310,11 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
-Both are active low, asserted asynchronously and released through two-stage
-synchronizers inside the slice. The chip needs no synchronizer for them. Either can be asserted alone, or both together, in any order.
+Both are active low and asynchronous to both clocks. Inside the slice each
+pin is sampled by a two-stage synchronizer in every domain that it resets,
+so the reset is taken and released on that domain's clock edges, two edges
+after the pin changes. The chip needs no synchronizer for them. Either can be
+asserted alone, or both together, in any order.
 *Interface specification*, section Resets, gives the full effect of each.
 
 .. list-table::
@@ -324,8 +327,8 @@ synchronizers inside the slice. The chip needs no synchronizer for them. Either 
      - 50 ns (40 ``clk`` cycles)
      - 50 ns (5 ``pclk`` cycles)
    * - during the reset
-     - ``mesh_req_ready``, ``mesh_wr_ready`` and ``mem_fill_ready`` are low, and reads of ``clk`` registers return zero
-     - an APB access in progress is aborted
+     - ``mesh_req_ready``, ``mesh_wr_ready`` and ``mem_fill_ready`` are low from the fourth ``clk`` edge after the fall, and reads of ``clk`` registers return zero
+     - ``apb_pready`` is low from the third ``pclk`` edge after the fall, and an APB access in progress is aborted
    * - after the release
      - a sweep clears every tag, shadow-tag and counter row, and the three readies stay low until it ends, at most 300 ``clk`` cycles after the release
      - an APB access can start in the first ``pclk`` cycle

@@ -636,9 +636,11 @@ not change.
 Resets
 ------
 
-``rst_n`` and ``presetn`` are asserted asynchronously and released
-synchronously inside the slice. Each may be asserted alone. Each must stay
-low for at least 50 ns (5 cycles of ``pclk``).
+``rst_n`` and ``presetn`` are asynchronous to both clocks. Inside the slice
+each pin is sampled by a two-stage synchronizer in every domain that it
+resets, so it is asserted and released on that domain's clock edges. Each
+may be asserted alone. Each must stay low for at least 50 ns (5 cycles of
+``pclk``).
 
 .. list-table::
    :header-rows: 1
@@ -652,8 +654,70 @@ low for at least 50 ns (5 cycles of ``pclk``).
    * - both
      - both effects
 
-An APB write made while ``rst_n`` is low takes effect after the sweep. Reads
-of ``clk`` registers while ``rst_n`` is low return zero.
+The latency of each reset is counted in rising edges of the clock named,
+edge 1 being the first edge after the pin changes. A pin change that meets
+an edge may be taken at that edge or at the next one. The numbers hold for
+the fall and the rise alike. Registers take their reset values from the edge
+given after the fall, and run again from the same edge after the rise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - logic
+     - clock
+     - registers in reset from edge
+     - seen at the ports
+   * - ``rst_n``
+     - top
+     - ``clk``
+     - 3
+     - ``mesh_req_ready``, ``mesh_wr_ready``, ``mem_fill_ready``, ``mesh_rsp_valid`` and ``mem_miss_valid`` low after edge 3
+   * - ``rst_n``
+     - banks
+     - ``clk``
+     - 4
+     - none
+   * - ``rst_n``
+     - ``pclk`` ends of the handshakes
+     - ``pclk``
+     - 3
+     - reads of ``clk`` registers answered with zero after edge 2
+   * - ``presetn``
+     - APB registers
+     - ``pclk``
+     - 3
+     - ``apb_pready`` low after edge 2
+   * - ``presetn``
+     - ``clk`` ends of the handshakes
+     - ``clk``
+     - 3
+     - none
+
+A transfer made before a reset has taken effect is made normally, and the
+reset then clears it. On the ``clk`` ports a handshake on edge 1 or 2 after
+``rst_n`` falls is taken by logic that is not yet in reset, and one on edge
+3 meets the registers as they take their reset values. Requests, write beats
+and fills transferred on edges 1 to 3 get no response and leave no visible
+state, because the reset empties the queues and MSHRs and the sweep
+invalidates every tag. A response or miss message offered on those edges is
+complete and belongs to a request from before the reset, and whether it is
+taken has no effect inside the slice. After edge 3 every ready and valid of
+the ``clk`` ports is low until the reset ends.
+
+On APB an access phase that ends with ``apb_pready`` on edge 1 or 2 after
+``presetn`` falls completes normally, and a write made then is undone when
+the registers take their reset values. From edge 2 after the fall to edge 2
+after the rise ``apb_pready`` stays low, so an access in progress then is
+aborted and must be made again after the reset.
+
+An APB write made while ``rst_n`` is low takes effect after the sweep. A
+read of a ``clk`` register that starts after edge 2 of ``pclk`` after
+``rst_n`` falls returns zero with no wait, and a read that is still waiting
+at that edge ends with zero. A read that started earlier returns its value
+if the value crossed before the ``clk`` domain entered reset. With
+``scan_mode`` at 1 the synchronizers are bypassed, and every latency in the
+table is two edges shorter.
 
 Test
 ----

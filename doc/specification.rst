@@ -295,23 +295,38 @@ so that a reset reaches no gate enable except on a clock edge. That copy ends
 one edge after the reset, and a register behind such a gate that is not
 written in that cycle loads its reset value again.
 
-``rst_n`` is asserted asynchronously and released through a two-stage
-synchronizer in the top, then registered once more into each bank.
-``presetn`` is handled alike in the ``pclk`` domain. A reset of ``clk``
-sweeps every tag, shadow-tag and counter row. The configuration is held in
-the ``pclk`` domain and crosses to ``clk`` by a toggle handshake through
-two-stage synchronizers. Statistics and logs are read back through a second
-handshake into one holding register. Both ends of each handshake are reset
-by either reset, each side taking the other's reset through its own
-synchronizer. After either reset ends, the whole configuration is sent
-again, so the ``clk`` domain always runs with what APB reads back.
+``rst_n`` is sampled by a plain two-stage synchronizer in the top, with no
+asynchronous clear, and registered once more into each bank. Its assertion
+and its release both reach the synchronous resets on clock edges only, two
+edges after the pin changes and one edge later in the banks. ``presetn`` is
+handled alike in the ``pclk`` domain. Until a falling pin has passed the
+synchronizer, the logic keeps running, and the reset that follows clears
+whatever it took in those edges. A reset of ``clk`` sweeps every tag,
+shadow-tag and counter row. The configuration is held in the ``pclk`` domain
+and crosses to ``clk`` by a toggle handshake through two-stage
+synchronizers. Statistics and logs are read back through a second handshake
+into one holding register. Both ends of each handshake are reset by either
+reset, each side taking the other's reset through its own synchronizer.
+After either reset ends, the whole configuration is sent again, so the
+``clk`` domain always runs with what APB reads back.
+
+The minimum reset length of 50 ns follows from the slower clock. The
+synchronized reset of each side of a handshake falls on the second edge of
+its own clock after the pin falls, at most 2.5 ns after the fall on the
+``clk`` side and at most 20 ns after it on the ``pclk`` side, and both rise
+in the same order after the pin rises. A 50 ns reset therefore gives the
+``pclk`` registers at least four reset edges and holds both ends of every
+handshake in reset together for at least 31 ns, which contains three
+``pclk`` edges. The ``clk`` logic sees about 40 reset edges, and its sweep
+starts after the release.
 
 Every flip-flop except those of the reset synchronizers is a scan flip-flop
 (``SDFHx*``, which has only QN and no asynchronous reset), so the RTL uses
 synchronous resets. Chains hold one clock each, are stitched by placement
 and are about 500 flip-flops long. Clock gates are ``ICGx*`` cells with
 their test enable on ``scan_en``. ``scan_mode`` holds the reset
-synchronizers transparent in test.
+synchronizers transparent in test. Their eight flip-flops are plain
+``DFFHQN`` cells and stay out of the chains.
 
 Timing
 ------

@@ -91,7 +91,7 @@ load_ff = 4.0
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func", "func_aged"]
-reason = "both resets are asserted asynchronously and released through two-stage synchronizers"
+reason = "both resets are sampled by two-stage synchronizers in every domain that they reset; scan_mode bypasses them through one kept gate"
 
 # clk and pclk handshakes: each toggle crosses through a two-stage synchronizer, and the words it announces
 # stay held in their own domain until the far side has loaded them

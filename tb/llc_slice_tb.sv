@@ -159,6 +159,19 @@ module llc_slice_tb;
   always @(posedge pclk)
     pclk_count <= pclk_count + 1;
 
+  // apb_pready follows the synchronized presetn, which is low from the second pclk edge after the fall
+  int preset_edges;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      preset_edges++;
+      if (judging && preset_edges >= 3 && apb_pready)
+        check_fail($sformatf("apb_pready is high on pclk edge %0d of presetn", preset_edges));
+    end else begin
+      preset_edges = 0;
+    end
+  end
+
   // requests
 
   typedef struct {
@@ -723,10 +736,12 @@ module llc_slice_tb;
   end
 
   // reset and sweep
+  // The clk logic samples rst_n through two stages and takes its reset on the third edge after the
+  // fall, so the registered readies and valids are judged from the fourth edge on.
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
-      if (judging && reset_edges >= 2) begin
+      if (judging && reset_edges >= 4) begin
         if (mesh_req_ready || mesh_wr_ready || mem_fill_ready)
           check_fail($sformatf("a ready is high during rst_n (req %0d wr %0d fill %0d)", mesh_req_ready, mesh_wr_ready, mem_fill_ready));
         if (mesh_rsp_valid || mem_miss_valid)

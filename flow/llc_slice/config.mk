@@ -59,6 +59,10 @@ export MAX_ROUTING_LAYER = M7
 export SCAN_CHAINS = 12
 export SCAN_FIRST_PORT = 64
 export SCAN_FIRST_STAGES = *_sync.stage1*
+# the reset synchronizers stay plain flops outside the chains, since scan_mode bypasses them in test and a
+# chain would give each first stage a second load
+export SCAN_EXCLUDE = u_clk_reset.stage* u_pclk_reset.stage* \
+                      u_partition_ctrl.u_clk_reset_into_pclk.stage* u_partition_ctrl.u_preset_into_clk.stage*
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # placement
