@@ -7,9 +7,6 @@ TOP_MACROS := fakeram7_64x256 fakeram7_256x32
 # the bank's own modules stay out, its port list is read for the black box
 TOP_RTL ?= $(filter-out $(LLC_ROOT)/rtl/llc_bank_%.v $(LLC_ROOT)/rtl/llc_sram_256x128.v,$(wildcard $(LLC_ROOT)/rtl/*.v))
 
-# the reset synchronizers need the flop with an asynchronous reset, which the bank bars
-TOP_EXTRA_USE := DFFASRHQNx1_ASAP7_75t_*
-
 # as bank_stage, with the top's stamps
 define top_stage
 	@mkdir -p $(TOP_STAMPS)
@@ -33,7 +30,6 @@ top-synth: bank-derates
 		mkdir -p $(TOP_SYNTH_DIR) && cd $(LLC_ROOT) && \
 		env SYNTH_TOP=$(TOP_TOP) SYNTH_OUT_DIR=$(TOP_SYNTH_DIR) SYNTH_LIB_DIR=$(KIT_LIB_DIR) \
 			SYNTH_MACROS="$(TOP_MACROS)" SYNTH_RTL="-blackbox $(BANK_TOP) $(TOP_RTL)" SYNTH_SDC=$(TOP_SDC) \
-			SYNTH_EXTRA_USE="$(TOP_EXTRA_USE)" \
 			LLC_DERATE_DIR=$(DERATE_DIR) NUM_CORES=$(NUM_CORES) SIGNOFF_MODE=func SIGNOFF_ROLE=slow \
 			$(GATESYN) $(TOP_SYNTH_SCRIPT) > $(TOP_SYNTH_DIR)/synth.log 2>&1 \
 		|| { tail -20 $(TOP_SYNTH_DIR)/synth.log; exit 1; }; \
