@@ -481,7 +481,8 @@ sustained workload.
 RTL freeze
 ----------
 
-The RTL is frozen at commit d997f22. Its last change takes the forcing of
-the top's reset-forced clock gates from a register that copies the
-synchronized reset, for the clock-domain crossing check. Later changes to
-the design are made in the layout flow, or as an ECO on the frozen design.
+The RTL is frozen at commit 39a4a49. The freeze declared at d997f22 was
+lifted once, for the reset synchronizers: their asynchronous clear let a
+falling reset reach the synchronous reset logic in mid-cycle, which the
+crossing check reports and no layout change can mend. Later changes to the
+design are made in the layout flow, or as an ECO on the frozen design.
