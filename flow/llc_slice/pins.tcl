@@ -17,10 +17,11 @@ set channel_margin 1.0
 set channel_span "[expr { $zone_left + $channel_margin }]-[expr { $zone_right - $channel_margin }]"
 
 # the channel's pins keep clear of the M7 straps under its pair of M9 straps, since a pin beside one was
-# shorted to the supply at the die's edge in the first route of run top_route_5; the 154 scan pins then
+# shorted to the supply at the die's edge in runs top_route_5 and top_route_6a; the 154 scan pins then
 # need every track of what is left
 set exclusions {-min_distance 1 -min_distance_in_tracks}
-foreach centre [list [expr { $channel_middle - $half_pair }] [expr { $channel_middle + $half_pair }]] {
+foreach centre [list [expr { $channel_middle - $half_pair + $strap_width / 2.0 }] \
+  [expr { $channel_middle + $half_pair + $strap_width / 2.0 }]] {
   set low [expr { $centre - $m7_width / 2.0 - 0.25 }]
   set high [expr { $centre + $m7_width / 2.0 + 0.25 }]
   foreach edge { top bottom } {

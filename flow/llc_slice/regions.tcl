@@ -72,46 +72,66 @@ foreach area { west middle east } {
   }
 }
 
-# a flat netlist names only its registers, so the other cells join the unit that most of their neighbours are in
+# a flat netlist names only its registers, so the other cells join a unit by their neighbours: first by
+# the cells that they drive, since every signal that crosses the band leaves a register and its logic
+# belongs beside the register that it feeds, then by all their neighbours. Voting by all neighbours
+# alone put one gate of the miss arbiter's header code in the west unit, between two east gates, and
+# its path crossed the band three times in the first placement of run top_route_6
+proc unit_votes { inst loads_only } {
+  set votes {}
+  foreach iterm [$inst getITerms] {
+    if { $loads_only && [$iterm getIoType] != "OUTPUT" } {
+      continue
+    }
+    set net [$iterm getNet]
+    if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 32 } {
+      continue
+    }
+    foreach other [$net getITerms] {
+      if { $loads_only && [$other getIoType] != "INPUT" } {
+        continue
+      }
+      set group [[$other getInst] getGroup]
+      if { $group != "NULL" } {
+        dict incr votes [$group getName]
+      }
+    }
+  }
+  set best ""
+  dict for { name count } $votes {
+    if { $best == "" || $count > [dict get $votes $best] } {
+      set best $name
+    }
+  }
+  return $best
+}
+
 set free {}
 foreach inst [$block getInsts] {
   if { [$inst getGroup] == "NULL" && ![[$inst getMaster] isBlock] } {
     lappend free $inst
   }
 }
-for { set pass 0 } { $pass < 6 } { incr pass } {
-  set joined 0
-  set left {}
-  foreach inst $free {
-    array unset votes
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { $net == "NULL" || [$net getSigType] != "SIGNAL" || [llength [$net getITerms]] > 32 } {
-        continue
-      }
-      foreach other [$net getITerms] {
-        set group [[$other getInst] getGroup]
-        if { $group != "NULL" } {
-          incr votes([$group getName])
-        }
+foreach loads_only { 1 0 } {
+  for { set pass 0 } { $pass < 40 } { incr pass } {
+    set joined {}
+    set left {}
+    foreach inst $free {
+      set best [unit_votes $inst $loads_only]
+      if { $best == "" } {
+        lappend left $inst
+      } else {
+        lappend joined [list $inst $best]
       }
     }
-    set best ""
-    foreach { name count } [array get votes] {
-      if { $best == "" || $count > $votes($best) } {
-        set best $name
-      }
+    # a pass joins cells only after all of them have voted, so the order of the list decides nothing
+    foreach entry $joined {
+      [$block findGroup [lindex $entry 1]] addInst [lindex $entry 0]
     }
-    if { $best == "" } {
-      lappend left $inst
-      continue
+    set free $left
+    if { ![llength $joined] } {
+      break
     }
-    [$block findGroup $best] addInst $inst
-    incr joined
-  }
-  set free $left
-  if { $joined == 0 } {
-    break
   }
 }
 foreach area { west middle east } {
