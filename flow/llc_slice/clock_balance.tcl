@@ -110,8 +110,9 @@ foreach side { west east } {
   set trunk_net [[$trunk findITerm Y] getNet]
   lassign [$trunk getLocation] trunk_x trunk_y
 
-  # each half has a root buffer halfway from the trunk buffer to its branches: driven straight from the
-  # trunk buffer, the branches' 90 um of wire took their inputs to 82 ps of slew in run top_route_5
+  # each half has a root buffer a quarter of the way from the trunk buffer to its branches: driven straight
+  # from the trunk buffer, the branches' 90 um of wire took their inputs to 82 ps of slew in run top_route_5,
+  # and halfway along, the root's input wire took the trunk buffer's net to 64.9 ps in run top_route_6b
   set branch_x 0.0
   set branch_y 0.0
   foreach iterm $halves($side) {
@@ -120,7 +121,8 @@ foreach side { west east } {
     set branch_y [expr { $branch_y + $y / double([llength $halves($side)]) }]
   }
   set half_root [odb::dbInst_create $block $root_master clk_top_${side}_root]
-  place_clock_buffer $half_root [expr { ($trunk_x + $branch_x) / 2.0 / $dbu }] [expr { ($trunk_y + $branch_y) / 2.0 / $dbu }]
+  place_clock_buffer $half_root [expr { (0.75 * $trunk_x + 0.25 * $branch_x) / $dbu }] \
+    [expr { (0.75 * $trunk_y + 0.25 * $branch_y) / $dbu }]
   set half_net [odb::dbNet_create $block clk_top_${side}]
   $half_net setSigType CLOCK
   [$half_root findITerm Y] connect $half_net

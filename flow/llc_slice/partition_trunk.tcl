@@ -48,11 +48,17 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the north channel's end rows and its repeater station nearer the band, then the band's middle
+# the north channel's end rows and both of its repeater stations, then the band's middle; with the entry
+# driving the nearer station over 149 um alone, that station's input reached 74.9 ps of slew in run
+# top_route_6b
 set band_middle [expr { ($band_bottom + $band_top) / 2.0 }]
 set net [$clock_port getNet]
 set net [trunk_buffer clk_trunk_entry $channel_middle [expr { $zone_top - 4 * $row_height }] $net]
-set station [lindex [lsort -real -increasing -index 0 $stations(north)] 0]
+set north_stations [lsort -real -decreasing -index 0 $stations(north)]
+set station [lindex $north_stations 0]
+set station_y [expr { ([lindex $station 0] + [lindex $station 1]) / 2.0 }]
+set net [trunk_buffer clk_trunk_far_station $channel_middle $station_y $net]
+set station [lindex $north_stations end]
 set station_y [expr { ([lindex $station 0] + [lindex $station 1]) / 2.0 }]
 set net [trunk_buffer clk_trunk_station $channel_middle $station_y $net]
 set station_net $net
@@ -87,7 +93,7 @@ foreach side { west east } {
 # of the APB nets and pushed them over a bank's corner, 29 edges short at global route
 create_ndr -name clk_trunk_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
 foreach inst $::trunk_buffers {
-  if { [lsearch -exact {clk_trunk_entry clk_trunk_station} [$inst getName]] < 0 } {
+  if { [lsearch -exact {clk_trunk_entry clk_trunk_far_station clk_trunk_station} [$inst getName]] < 0 } {
     assign_ndr -ndr clk_trunk_wide -net [[[$inst findITerm Y] getNet] getName]
   }
 }
