@@ -262,15 +262,16 @@ register and macro clock pin, at the slow corner without derates. Skew is
 the spread of those arrivals at each corner, at most 100 ps.
 
 The partition clock pins are not sinks of the top's tree. They are driven by
-a trunk of seven LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
-the north channel's repeater station nearer the band, one root buffer for
+a trunk of eight LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
+each of the north channel's two repeater stations, one root buffer for
 each side at the band's middle, one halfway along each side's leg and one
 between each side's two partition pins. The trunk's nets in the band are
 routed at twice the width and spacing on M6 and M7.
 
 The top's tree is built in two halves, west and east of the north channel,
 and each half hangs from its side's last trunk buffer, next to the partition
-pins. The trunk is then common to a bank's registers and the top's registers
+pins, through a root buffer (BUFx16f) a quarter of the way from that buffer
+to the half's branches. The trunk is then common to a bank's registers and the top's registers
 on its side, and only the bank's own tree and the top's half stand apart.
 Each half is brought level with the banks by BUFx6f buffers in front of it,
 until the mean clock arrival at its registers is the side's partition pins
