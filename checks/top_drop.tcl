@@ -9,7 +9,7 @@ proc read_text {path} {
     return $text
 }
 
-foreach name {DROP_LIBS DROP_ODB DROP_SDC DROP_RC_RULES DROP_VIA_RC DROP_VCD DROP_SCOPE DROP_POWER_DIR
+foreach name {DROP_LIBS DROP_ODB DROP_SDC DROP_RC_RULES DROP_PLATFORM_RC DROP_VCD DROP_SCOPE DROP_POWER_DIR
         DROP_BANK_NETLIST DROP_SOURCES DROP_OUT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL $name is not set"
@@ -38,24 +38,27 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 # layer resistances
-# metals take the extraction rules' resistance per micron at the rules' own width, which also covers M8 and
-# M9 where the platform's layer values stop at M7; cuts take the platform's via values, and V9, which has
-# none, takes V8's
-set rules [read_text $::env(DROP_RC_RULES)]
+# the sign-off command takes the platform's resistance per micron at each layer's minimum width, and so
+# does this check. M8 and M9 have no platform value and take M7's figure per square, which is above the
+# extraction rules' figures for them, and V9 takes V8's
 set ohms {}
-foreach {match level width kilohms} [regexp -all -inline -line \
-        {^Metal (\d+) RESOVER 0\nDIST count \d+ width (\S+)\n\S+ \S+ \S+ (\S+)} $rules] {
-    dict set ohms M$level [expr {$kilohms * 1000.0 * $width}]
+set platform_rc [read_text $::env(DROP_PLATFORM_RC)]
+foreach {match layer_name kilohms} [regexp -all -inline -line {^set_layer_rc -layer (M\d) -resistance (\S+)} \
+        $platform_rc] {
+    set width [expr {[[$tech findLayer $layer_name] getWidth] / double($dbu)}]
+    dict set ohms $layer_name [expr {$kilohms * 1000.0 * $width}]
 }
-foreach {match cut kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} \
-        [read_text $::env(DROP_VIA_RC)]] {
+foreach {match cut kilohms} [regexp -all -inline -line {^set_layer_rc -via (V\d) -resistance (\S+)} $platform_rc] {
     dict set ohms $cut [expr {$kilohms * 1000.0}]
 }
-if {[dict exists $ohms V8] && ![dict exists $ohms V9]} {
-    dict set ohms V9 [dict get $ohms V8]
+foreach {layer_name from} {M8 M7 M9 M7 V9 V8} {
+    if {![dict exists $ohms $layer_name] && [dict exists $ohms $from]} {
+        dict set ohms $layer_name [dict get $ohms $from]
+    }
 }
 foreach layer_name {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
-    if {![dict exists $ohms $layer_name] || ![string is double -strict [dict get $ohms $layer_name]]} {
+    if {![dict exists $ohms $layer_name] || ![string is double -strict [dict get $ohms $layer_name]]
+            || [dict get $ohms $layer_name] <= 0} {
         puts "FAIL no resistance for $layer_name"
         exit 1
     }
