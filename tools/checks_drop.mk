@@ -7,7 +7,7 @@ DROP_SOURCES ?= $(LLC_ROOT)/signoff/llc_slice.power.toml
 DROP_THREADS := 3
 
 DROP_ENV = DROP_LIBS="$(call corner_libs,typical) $(DROP_BANK_VIEW)" DROP_ODB=$(DROP_TOP_ODB) DROP_SDC=$(TOP_SDC) \
-	DROP_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DROP_VIA_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
+	DROP_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules DROP_PLATFORM_RC=$(FLOW_HOME)/platforms/asap7/setRC.tcl \
 	DROP_VCD=$(DROP_POWER)/load.vcd DROP_SCOPE=llc_slice_tb/dut DROP_POWER_DIR=$(DROP_POWER) \
 	DROP_BANK_NETLIST=$(DROP_BANK_NETLIST) LLC_DERATE_DIR=$(DERATE_DIR) SIGNOFF_MODE=func SIGNOFF_ROLE=typical
 
