@@ -36,3 +36,7 @@ bank_route_5,2026-12-24,llc_bank,route,41.2,0.0,8.1,0,0,65423,36717,multiplied m
 top_route_5a,2026-12-24,llc_slice,grt,,,,9,not run,,,each half of the top's tree on its side's trunk buffer; M7 straps of 0.544 um overflowed the north edge by 9 tracks; stopped at global route
 top_route_5,2026-12-24,llc_slice,route,,,,0,1,138046,276195,M7 straps of 0.288 um; one short of a pin beside a strap at the die's edge; flat setup +14.1 ps and hold +7.4 ps over that fault; hold cells 7.77% of the cell area; clock slew 81.9 ps at the half roots
 bank_route_6,2026-12-24,llc_bank,route,23.9,0.0,6.8,0,0,65276,36691,trunk nets on M5-M6 net by net and routed again where they left them; 0 trunk pieces below M5
+top_route_6a,2026-12-24,llc_slice,cts,-740.5,,,,not run,,,reset synchronizers without asynchronous clear; one gate of the miss arbiter's header code voted into the west unit; -3442 ps at the first placement; stopped at the tree stage
+top_route_6b,2026-12-24,llc_slice,route,,,,0,1,,,unit vote by driven cells; a pin short at the north edge beside an M7 strap; flat setup +39.7 ps and hold +7.0 ps over the fault; clock slew 74.9 ps at the near station
+top_route_6,2026-12-24,llc_slice,route,62.1,0.0,-1.4,0,0,147410,277686,pins clear of the M7 straps; flat setup +39.7 ps and hold +6.2 ps; sign-off slack 72 of 72 and the reset crossing mended; electrical 8811 scan-enable pins over 100 ps
+top_route_7,2026-12-24,llc_slice,route,60.3,0.0,4.9,0,0,148631,277709,far station buffer and half roots a quarter of the way; own checks all pass (insertion 555.9 ps; skew 57.2 ps; clock slew 56.0 ps; hold cells 8.08%)
