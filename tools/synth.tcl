@@ -20,11 +20,6 @@ read_liberty $libraries
 # flops without a scan twin, clock gates other than lvt, and what the platform bars
 set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL *x1p*_ASAP7* *xp*_ASAP7*}
 
-# the top's reset synchronizers need the flop with an asynchronous reset
-if {[info exists ::env(SYNTH_EXTRA_USE)]} {
-    unset_dont_use $::env(SYNTH_EXTRA_USE)
-}
-
 # the request queue and fill buffer are built from flops, not left as memories
 set_memory_limit 65536
 
