@@ -141,3 +141,8 @@ the scripts and records of the first full sign-off pass.
      - The reset synchronizers cleared both stages asynchronously, so a falling ``rst_n`` or ``presetn`` reached the synchronous reset logic of about 2,000 registers and clock-gate enables in mid-cycle. The crossing check on the routed top reported presetn reaching the way-mask gates' enables and 1,982 more endpoints.
      - Both stages sample the pin with no asynchronous clear, so each reset takes effect and ends on the second edge of its domain's clock, and a transfer in the edges before that is cleared by the reset. The ``scan_mode`` bypass passes the pin through one kept gate, and the stages stay plain flip-flops outside the chains.
      - bench runs ``reset_domains``, ``reset_crossing`` and ``random_start`` (readies and valids judged from the fourth ``clk`` edge, ``apb_pready`` from the third ``pclk`` edge); crossing check item reset/rst_n
+   * - R26
+     - medium
+     - The router's clock layer range applies only to clock nets that reach no register, and it counts a clock gate's clock pin as a register's, so every trunk net that drives a gate was routed as a signal on M2 to M4: 340 trunk segments in the bank and 201 at the top lay off their layers in runs bank_route_4 and top_route_4.
+     - Every trunk net gets the trunk layers net by net before global routing, and trunk wire left below them away from pins is routed again with its neighbours after detailed routing.
+     - own trunk check and make trunk-listing: 0 segments off at both levels (runs bank_route_6 and top_route_7)
