@@ -272,39 +272,35 @@ from that arrival.
      - run
    * - insertion delay, ``clk`` pin to every register and macro clock pin, flat, SS without derates
      - at most 595 ps
-     - 562.3 ps
-     - ``top_route_4``
+     - 555.9 ps
+     - ``top_route_7``
+   * - insertion delay at FF, the same pins
+     -
+     - 353.5 ps
+     - ``top_route_7``
    * - skew over the same pins
      - at most 100 ps
-     - 68.1 ps at SS, 62.5 ps at FF
-     - ``top_route_4``
+     - 57.2 ps at SS, 36.5 ps at FF
+     - ``top_route_7``
    * - clock slew at every pin of the tree, both levels
      - at most 60 ps
-     - 59.2 ps
-     - ``top_route_4``
-   * - ``clk`` pin to the partition clock pins, SS without derates
-     - about 290 ps
-     - 223.6 ps at the tree stage, on estimated wires
-     - ``top_route_4``
-   * - ``clk`` pin to the top's own registers, SS without derates
-     -
-     - 538.1 ps at the tree stage, on estimated wires
-     - ``top_route_4``
-   * - partition clock pin to the bank's registers, SS
+     - 56.0 ps
+     - ``top_route_7``
+   * - top's registers less the banks' registers, mean arrival without derates
+     - none
+     - +15.8 ps at SS, +3.6 ps at FF
+     - ``top_route_7``
+   * - partition clock pin to the bank's registers, mean, SS and FF without derates
      - about 300 ps
-     - 313 to 378 ps (291 to 343 ps in a trial build of the same tree)
-     - ``bank_route_3`` (``bank_route_4``)
-   * - insertion delay at FF
-     -
-     - no record
-     -
+     - 281.8 ps and 171.5 ps, from the bank's view sessions
+     - ``bank_route_6``
    * - ``pclk`` insertion delay and skew
      -
      - no record
      -
 
-The flat figures of run ``top_route_4`` come from the project's own timing
-check on the routed top with the routed bank of run ``bank_route_4``.
+The flat figures come from the project's own timing check on the routed top
+with the routed bank of run ``bank_route_6``.
 
 Resets
 ------
@@ -607,28 +603,28 @@ leakage and the rack's idle budget.
      - run
    * - aging at SS, setup
      - late cell derate 7% beyond OCV (1.124)
-     - flat setup -115.5 ps in ``func`` and ``func_aged``, open
-     - ``top_route_4``
+     - flat setup +39.7 ps in ``func`` and ``func_aged``
+     - ``top_route_7``
    * - hold at FF, fresh and aged
      - ``func`` fresh, ``func_aged`` with a late clock-cell derate 4% beyond OCV (1.092)
-     - flat hold -4.2 ps in ``func`` and -14.0 ps in ``func_aged``, open
-     - ``top_route_4``
+     - flat hold +11.2 ps in ``func`` and +4.9 ps in ``func_aged``
+     - ``top_route_7``
    * - clock slew
      - at most 60 ps
-     - 59.2 ps
-     - ``top_route_4``
+     - 56.0 ps
+     - ``top_route_7``
    * - data slew
      - at most 100 ps
-     - 6,921 pins over at SS, open
-     - ``top_signoff_2``
+     - 8,811 pins over at SS, nearly all scan enables, open
+     - ``top_route_6``
    * - clock trunk layers
      - M5 and M6 in the partitions, M6 and M7 at the top, from the root to the partition clock pins and every clock gate
-     - 337 segments off their layers in the bank and 301 at the top, open
-     - ``bank_route_2``, ``top_route_1``
+     - 0 segments off their layers at either level
+     - ``bank_route_6``, ``top_route_7``
    * - SLVT share, for the always-on leakage
      - at most 25% of cells
-     - 8.3% bank, 10.9% top, 9.4% whole
-     - ``top_route_1``
+     - 10.9% bank, 16.7% top, 13.1% whole
+     - ``top_route_7``
    * - idle standard-cell power
      - at most 15% of full load
      - 10.54%
@@ -651,13 +647,13 @@ estimate.
      - as reported
      - the macros' typical views with the derates above
    * - top's setup and hold in every mode and corner, by the sign-off command
-     - +39.6 ps and +7.8 ps (``top_signoff_2``)
+     - slack 72 of 72 items (``top_route_6``)
      - the bank's abstract and the macros' typical views
    * - top's setup in the flow's final report
-     - +37.9 ps (``top_route_4``)
+     - +60.3 ps (``top_route_7``)
      - the bank's abstract and the macros' typical views
    * - flat setup and hold across both levels
-     - -115.5 ps and -14.0 ps (``top_route_4``)
+     - +39.7 ps and +4.9 ps (``top_route_7``)
      - the macros' typical views, with both levels' netlists and extracted parasitics
    * - static drop of the top
      - 1.451% by the sign-off command (``top_signoff_2``), 2.05% and 4.19% by the own check (``top_route_2``)
@@ -748,60 +744,37 @@ the level uses over its whole outline.
 Open items
 ----------
 
-The items below stand in ``signoff/pending`` with their figures. Items
-marked as a tool fault are faults of the sign-off command, not of the design.
+The items below stand in ``signoff/pending`` with their figures, as of runs
+``bank_route_6``, ``top_route_6`` and ``top_route_7``. An item whose text
+begins with "tool:" is a fault of the sign-off command, with its
+reproduction, not of the design.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - figure
-     - run
-   * - flat timing across both levels
-     - setup -115.5 ps at SS in ``func`` and ``func_aged``, hold -14.0 ps at FF in ``func_aged`` and -4.2 ps in ``func`` (-79.0 and -18.8 ps in ``top_route_2``)
-     - ``top_route_4``
-   * - top's hold-buffer area
-     - 17.47% of the top's cell area (19.50% in ``top_route_1``), limit under 10%, most of it padding scan and data inputs of the top's own registers against the corner skew
-     - ``top_route_2``
-   * - clock trunk of the bank
-     - 337 segments off M5 and M6, short runs on M3 and M4 between neighbouring clock gates
-     - ``bank_route_2``
-   * - clock trunk of the top
-     - 301 segments off M6 and M7
-     - ``top_route_1``
-   * - bank port buffers
-     - 7 ports meet logic with no buffer between them, among them ``inject_bit_a[4]`` to ``[7]`` and ``inject_bit_b[4]``. The flow now buffers every switching input (seven buffers added), not yet signed
-     - ``bank_route_2``, mended in ``bank_route_3`` and ``bank_route_4``
-   * - bank constraint audit (``sdc``, ``exceptions``, ``constrained``, ``clocks``), tool fault
-     - not finished after 60 minutes in ``func`` at SS nor after 40 in ``shift``. The early run on the placed bank passes ``sdc``, ``exceptions`` and ``constrained`` in every mode, and the own check puts the bank's clock slew at 56.3 ps at most
-     - ``bank_route_2``
-   * - bank record
-     - no whole run recorded with its figures
-     -
-   * - top placement legality, tool fault
-     - the sign-off command's placement check stopped with an error and gave no verdict, and the project's own check finds no fault
-     - ``top_route_1``
-   * - reset crossings of the top
-     - ``presetn`` and ``rst_n`` reach 34 clock-gate enables through their synchronizers. The RTL now forces them from a register that copies the reset, not yet signed
-     - ``top_signoff_2``, mended in ``top_route_3`` and ``top_route_4``
-   * - top electrical
-     - slew over 100 ps on 6,921 pins at SS (5,729 scan-enable pins behind setup-repair buffers and 12 scan inputs, the worst 698 ps), and ``mesh_rsp_ready`` without a port buffer. The flow now repairs slew with ``scan_en`` free and buffers every switching input, not yet signed
-     - ``top_signoff_2``, mended in ``top_route_3`` and ``top_route_4``
-   * - top n-well taps, tool fault
-     - 7,284 n-wells reach no tap, nearly all of them inside the banks, whose own sign-off finds every n-well tapped
-     - ``top_signoff_2``
-   * - top DRC
-     - V6.S.1-2-3 (4,784 markers) and M7.W.2 (404) in the via stacks from M6 to M9 around (431, 233) and (438, 233), where the band meets the south-east bank
-     - ``top_signoff_2``
-   * - levels
-     - no run of the bank's own has judged the bank GDS that the top reads
-     - ``top_signoff_2``
-   * - top record
-     - no whole run recorded with its figures
-     -
-   * - top's static drop, own check
-     - 2.05% on ``VDD`` and 4.19% on ``VSS`` (limit 2.0%), against the sign-off command's 1.45%. The worst ``VSS`` nodes are on the south banks' lowest straps, and the cause of the difference is not found
-     - ``top_route_2``
-
-Runs ``top_route_3``, ``top_route_4``, ``bank_route_3`` and ``bank_route_4``
-have not been through the sign-off command.
+     - figure and cause
+   * - ``llc_bank:sdc``
+     - the timer's audit for sdc, exceptions, clocks and constrained takes about 90 minutes a mode on the routed bank, over the default time-out of 60 minutes that stopped it in run bank_route_2; with patience 3 it ended in func (88 minutes) and func_aged (95) on bank_route_4, where sdc, exceptions and clocks passed; the whole run of bank_route_6 with patience 3 had not reached these groups at the end of the session
+   * - ``llc_bank:exceptions``
+     - as llc_bank:sdc, the same audit
+   * - ``llc_bank:constrained``
+     - as llc_bank:sdc, the same audit
+   * - ``llc_bank:clocks``
+     - as llc_bank:sdc, the same audit; make signoff-timing measures clock slew on the routed bank at every pin of the tree in every mode and corner, at most 56.0 ps on bank_route_6
+   * - ``llc_bank:record``
+     - runs/signoff.csv holds only the synthesized cell count; the whole run of bank_route_6 with --record had not ended at the end of the session
+   * - ``llc_slice:placement:legal``
+     - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4); it fails on any fence member on a row line above a gap between runs of rows (here clk_trunk_entry in the north edge fence), and a 27-line DEF with one inverter in such a fence fails the same way, while the same check passes with the fences removed. make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_6 and top_route_7)
+   * - ``llc_slice:electrical``
+     - slew over 100 ps on 8,811 pins at SS in the sign-off run on top_route_6 (6,921 in top_signoff_2), nearly all scan-enable pins of the top's registers, worst 295 ps at u_ingress.bank_req_wdata[265]/SE: the flow's last slew repair with scan_en free sees global-route estimates, and on the routed layout of top_route_4 6,202 scan-enable pins were over the limit where that repair had seen 37. A repair after the setup repairs (top_route_3) and a second round on routed global estimates with a 20% margin (top_route_6) did not close it; the next step is a repair on the extracted routed database as an ECO stage
+   * - ``llc_slice:lvs:wells``
+     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2 and 7,304 on top_route_4, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6)
+   * - ``llc_slice:drc``
+     - V6.S.1-2-3 (4,784 markers) and M7.W.2 (404) in run top_signoff_2, in the M6 to M9 via stacks where an M8 strap crossed as well; the grid now reaches the M6 straps through M7 straps one via layer at a time (top_route_5 on), and the drc group on top_route_6 had not ended at the end of the session
+   * - ``llc_slice:levels``
+     - the top's run finds no run of the bank's own that judged the bank GDS it reads, since the bank's whole runs were made in other build folders (runs bank_route_2 and bank_route_6); make signoff runs both levels in one build folder
+   * - ``llc_slice:record``
+     - runs/signoff.csv holds no row for llc_slice: no whole run of the top with --record, since the top's layout changed until run top_route_7 and a whole run takes about three and a quarter hours
+   * - ``own:llc_slice:drop``
+     - the own drop check reads 2.13% on VDD and 4.50% on VSS (limit 2) on top_route_4, with the layer resistances as the sign-off takes them. The worst VSS nodes lie on the south-east bank's lowest straps: the VSS bump rows stand 43 um from the straps' south ends (VDD 17 um), and the channel's M9 pair crosses no bank, so the banks' M6 pin straps run about 46 um from their channel ends to the first crossing of their net. The sign-off's ir item passes (1.45%) only because it gives the banks no power when it finds no bank run in its build folder; given the bank's 54.13 mW it reads 2.75% and 3.04%. A grid with M9 pairs every 25 um and even bump rows reads 1.86% and 1.92% in the own check but 4.39% and 4.42% in the sign-off on a rebuilt copy, not yet explained, so it has not landed
