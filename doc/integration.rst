@@ -771,7 +771,7 @@ reproduction, not of the design.
    * - ``llc_slice:lvs:wells``
      - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2 and 7,304 on top_route_4, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6)
    * - ``llc_slice:drc``
-     - V6.S.1-2-3 (4,784 markers) and M7.W.2 (404) in run top_signoff_2, in the M6 to M9 via stacks where an M8 strap crossed as well; the grid now reaches the M6 straps through M7 straps one via layer at a time (top_route_5 on), and the drc group on top_route_6 had not ended at the end of the session
+     - V6.S.1-2-3 (4,784 markers) and M7.W.2 (404) in run top_signoff_2, in the M6 to M9 via stacks where an M8 strap crossed as well; the grid now reaches the M6 straps through M7 straps one via layer at a time (top_route_5 on), and the drc group on top_route_6 had not ended at the end of the session: in the 234 window reports it had written by then, read by hand, no V6.S.1-2-3 or M7.W.2 marker stands, which is no verdict
    * - ``llc_slice:levels``
      - the top's run finds no run of the bank's own that judged the bank GDS it reads, since the bank's whole runs were made in other build folders (runs bank_route_2 and bank_route_6); make signoff runs both levels in one build folder
    * - ``llc_slice:record``
