@@ -479,6 +479,67 @@ With register groups gated by their load enables a bank synthesized to
 4 is the one nearest the estimate. It still takes one request a cycle in the
 sustained workload.
 
+The estimates counted the synthesized logic only. The routed slice holds
+about 410,000 cells without fill and macros, where the first plan gave
+about 122,000. The table counts them by the step that added them, from the
+name prefix that each step gives its cells, in the databases of runs
+``bank_route_6`` and ``top_route_7``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - each ``llc_bank``
+     - ``llc_slice``, own
+     - slice (four banks and the top)
+   * - synthesized logic
+     - 27,865
+     - 50,654
+     - 162,114
+   * - tap cells
+     - 9,055
+     - 7,263
+     - 43,483
+   * - timing-driven placement's rebuffers
+     - 19,306
+     - 30,570
+     - 107,794
+   * - slew, load and setup repair
+     - 1,482
+     - 37,522
+     - 43,450
+   * - port buffers
+     - 1,528
+     - 2,077
+     - 8,189
+   * - clock tree
+     - 633
+     - 1,327
+     - 3,859
+   * - hold repair
+     - 5,384
+     - 19,209
+     - 40,745
+   * - routed, in all
+     - 65,253
+     - 148,622
+     - 409,634
+
+The logic is over the estimates because the top holds the partitioning
+block's statistics registers, which the register map calls for, and the
+merge and copy registers of the band's buses, which the first plan did not
+count. The bank at depth 4 is 7% over.
+Every other row is layout. The taps follow the kit's tap spacing, which is
+fixed. The top's slew and load repair buffers the band's buses and the
+channel nets, which run up to 570 um at 0.8 GHz under a 100 ps slew limit.
+The placer's rebuffers are its own timing-driven repairs, which it keeps in
+the netlist; a bank trial that kept them virtual ended the tree stage with
+16% fewer cells but 33.7 ps of setup short, so they stay. The corrected
+planned sizes are therefore about 29,000 synthesized and 65,000 routed cells
+for each partition, and about 50,000 synthesized and 150,000 routed cells
+for the top's own part. The sign-off's size check judges only the
+synthesized netlist, at most 1.5 times the locked figure.
+
 RTL freeze
 ----------
 
