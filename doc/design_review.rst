@@ -146,3 +146,8 @@ the scripts and records of the first full sign-off pass.
      - The router's clock layer range applies only to clock nets that reach no register, and it counts a clock gate's clock pin as a register's, so every trunk net that drives a gate was routed as a signal on M2 to M4: 340 trunk segments in the bank and 201 at the top lay off their layers in runs bank_route_4 and top_route_4.
      - Every trunk net gets the trunk layers net by net before global routing, and trunk wire left below them away from pins is routed again with its neighbours after detailed routing.
      - own trunk check and make trunk-listing: 0 segments off at both levels (runs bank_route_6 and top_route_7)
+   * - R27
+     - high
+     - The sign-off's drop analysis loads a hardened bank at one node joined to every one of the bank's M6 supply pins at the bank's centre line, so each pin's share runs along the 0.288 um pin strap to the nearest top M7 strap of its net, up to 7 um away on the 50 um pattern. The own check, which spreads a bank's current over its pins, missed this, and with M8 only every 50 um every pin's current also ran up to 25 um along a narrow M7 strap. A scratch analysis of the grid of run top_route_7 in the sign-off's way read 9.54% on VDD and 8.33% on VSS, and the own check 21.5% and 20.6%.
+     - The M9 pairs stand at a sixth of the step between the bank columns, so that they centre on the channel and on both columns; M7 straps run under each M9 strap and halfway between the pairs, a VDD and a VSS M7 strap 0.6 um either side of each bank's centre line, and M8 straps at the banks' pin pitch beside every pin row. Bump rows alternate between the rails along each strap, so both rails have pads near the straps' ends. Scratch analyses of that grid on the layout of top_route_7 read 0.91% and 1.22% in the sign-off's way and 1.23% and 1.56% in the own check.
+     - own drop check on the routed top; sign-off ir item with the bank's run in the same build folder

@@ -351,17 +351,19 @@ analysed at the typical corner (0.7 V, 25 C).
      - grid
      - supply pins
    * - ``llc_slice``
-     - M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch in the band and channels. M8 (horizontal) and M9 (vertical) straps 1.6 um wide, in ``VDD`` and ``VSS`` pairs 4.4 um apart, one pair every 50 um
-     - 11 M9 straps for each rail over the full height, ``VDD`` centred at x = 31.958 + 50k um and ``VSS`` at x = 37.958 + 50k um (k = 0 to 10)
+     - M1 and M2 rails with M5 and M6 straps at a 5.4 um pitch in the band and channels. M9 (vertical) straps 1.6 um wide in ``VDD`` and ``VSS`` pairs 4.4 um apart, one pair every 48.456 um. M7 straps 0.288 um wide under each M9 strap and halfway between the pairs, and 0.544 um ``VDD`` and ``VSS`` straps 0.6 um either side of each bank's centre line. M8 (horizontal) straps 1.132 um wide, one for each rail every 5.4 um
+     - 11 M9 straps for each rail over the full height, ``VDD`` centred at x = 39.678 + 48.456k um and ``VSS`` at x = 45.678 + 48.456k um (k = 0 to 10)
    * - ``llc_bank``
      - M1 and M2 rails, M5 straps 0.12 um and M6 straps 0.288 um wide, both at a 5.4 um pitch
-     - 42 M6 straps for each rail across the bank's width, reached by via stacks from M9 where the top's straps cross them
+     - 42 M6 straps for each rail across the bank's width, reached from the top's M7 straps where they cross them
 
 The drop is analysed with the grid fed at bump pads 16 um wide on the M9
-straps. Each rail has a pad every 50 um along each of its straps, and the
-two rails are staggered by 25 um. ``VDD`` pads are centred at y = 25 + 50k
-um (12 on each strap, 132 in all) and ``VSS`` pads at y = 50 + 50k um (11 on
-each strap, 121 in all). Each pad is taken as eight feed points 2 um apart.
+straps. The pads stand in rows 25 um apart, centred on the die (y = 19.84 +
+25k um), and the rows alternate between the rails along each strap, the
+next pair of straps starting with the other rail. Each rail thus has a pad
+every 50 um along each of its straps, 127 ``VDD`` and 126 ``VSS`` pads in
+all, and both rails have pads within 20 um of the straps' ends. Each pad is
+taken as eight feed points 2 um apart.
 The bump map of the chip must give the slice at least these pads at these
 places, or the drop must be analysed again.
 

@@ -442,18 +442,28 @@ Power
 
 The partitions' grids use M1 and M2 rails with M5 and M6 straps and have
 their supply pins on M6. The band uses the same lower grid. The top's own
-grid uses M7, M8 and M9. Its M7 straps, 0.544 um wide, run under the M9
-straps and take the mesh down to the M6 straps of the partitions and the
-band where they cross, one via layer at a time. The static IR-drop limit of 3% per rail
-is shared as 2.0% for the top and 1.0% for each partition, because the drops
-of the two levels add.
+grid uses M7, M8 and M9. The M9 straps stand in ``VDD`` and ``VSS`` pairs,
+1.6 um wide and 4.4 um apart, at a pitch of a sixth of the step between the
+west and east partitions (48.456 um), so that the pairs centred on the
+channel are also centred on both columns of partitions. M7 straps 0.288 um
+wide run under every M9 strap and again halfway between the pairs, and a
+``VDD`` and a ``VSS`` strap 0.544 um wide run 0.6 um either side of each
+partition's centre line. M8 straps 1.132 um wide run at the partitions' pin
+pitch of 5.4 um, each in the gap between two pin rows of its own net, so
+that no M7-M8 cut lands on an M6-M7 cut. The grid reaches the M6 straps of
+the partitions and the band where the M7 straps cross them, one via layer
+at a time. The static IR-drop limit of 3% per rail is shared as 2.0% for
+the top and 1.0% for each partition, because the drops of the two levels
+add.
 
 The drop assumes 2 mW for each ``fakeram_256x128`` or ``fakeram7_64x256`` and
 1 mW for each ``fakeram7_256x32``. Sign-off adds this to the macros' own
 clock-pin power from Liberty, about 2.15 mW for a macro clocked every cycle,
 which is why the data and check macros are clocked by way group. The top is
-fed at bump pads 16 um wide on the M9 straps, at a 50 um pitch for each
-rail.
+fed at bump pads 16 um wide on the M9 straps, in rows 25 um apart that
+alternate between the rails along each strap, so that each rail has a pad
+every 50 um on each of its straps and both rails have pads near the straps'
+ends.
 
 Size
 ----

@@ -69,9 +69,63 @@ foreach fraction { 0.333 0.667 } {
   }
 }
 
-# top supply straps: M8 and M9 pairs, and M7 straps under the M9 straps as narrow as the M6 straps
+# top supply straps: M9 pairs, and M7 straps under the M9 straps as narrow as the M6 straps
+# the pair pitch is a sixth of the step between the west and east banks, so that the pairs centred on the
+# channel are also centred on both banks
 set strap_width 1.6
 set pair_spacing 4.4
-set pair_pitch 50.0
 set half_pair [expr { ($strap_width + $pair_spacing) / 2.0 }]
+set bank_centres [list [expr { $bank_width / 2.0 }] [expr { $channel_right + $bank_width / 2.0 }]]
+set pair_pitch [expr { ([lindex $bank_centres 1] - [lindex $bank_centres 0]) / 6.0 }]
 set m7_width 0.288
+
+# the sign-off analysis draws a bank's whole current at the centre of each of its supply pins, so a VDD and
+# a VSS strap on M7 run along each bank's centre line, 0.6 um to either side of it
+set centre_strap_width 0.544
+set centre_strap_spacing 0.656
+
+# M8 straps at the banks' supply pin pitch, each placed in the gap between two pin rows of its own net
+# (one from the south banks, one from the north banks), so that every pin row has one beside it and no
+# M7-M8 cut lands on an M6-M7 cut
+set pin_pitch 5.4
+set pin_pitch_dbu [expr { round($pin_pitch * $dbu) }]
+set pin_rows {}
+foreach net_name { VDD VSS } {
+  foreach mpin [[$bank_master findMTerm $net_name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if { [[$box getTechLayer] getName] != "M6" } {
+        continue
+      }
+      set size [expr { [$box yMax] - [$box yMin] }]
+      foreach bottom [list [expr { round($bank_height * $dbu) - [$box yMax] }] \
+        [expr { round($band_top * $dbu) + [$box yMin] }]] {
+        set bottom [expr { $bottom % $pin_pitch_dbu }]
+        lappend pin_rows [list [expr { $bottom / double($dbu) }] [expr { ($bottom + $size) / double($dbu) }] $net_name]
+      }
+    }
+  }
+}
+set pin_rows [lsort -real -index 0 [lsort -unique $pin_rows]]
+
+# M8 wider than 1 um needs 1 um of spacing, which the gaps leave
+set m8_margin 0.2
+set m8_width 1.6
+set m8_centres {}
+foreach row $pin_rows next [concat [lrange $pin_rows 1 end] [lrange $pin_rows 0 0]] {
+  lassign $row low high net_name
+  set gap [expr { [lindex $next 0] - $high }]
+  if { $gap < 0 } {
+    set gap [expr { $gap + $pin_pitch }]
+  }
+  if { [lindex $next 2] == $net_name } {
+    set m8_width [expr { min($m8_width, $gap - 2 * $m8_margin) }]
+    dict set m8_centres $net_name [expr { fmod($high + $gap / 2.0, $pin_pitch) }]
+  }
+}
+
+# pdngen takes widths on twice the manufacturing grid
+set width_grid [expr { 2 * [$tech getManufacturingGrid] / double($dbu) }]
+set m8_width [expr { floor($m8_width / $width_grid + 1e-6) * $width_grid }]
+set m8_offset [expr { round([dict get $m8_centres VDD] / $width_grid) * $width_grid }]
+set m8_spacing [expr { round((fmod([dict get $m8_centres VSS] - [dict get $m8_centres VDD] + $pin_pitch, $pin_pitch) \
+  - $m8_width) / $width_grid) * $width_grid }]

@@ -5,10 +5,8 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# top straps in pairs, one pair centred on the channels and one on the band
-set band_middle [expr { ($band_bottom + $band_top) / 2.0 }]
+# M9 pairs centred on the channel and on the banks
 set m9_offset [expr { fmod($channel_middle - $half_pair, $pair_pitch) }]
-set m8_offset [expr { fmod($band_middle - $half_pair, $pair_pitch) }]
 
 # M5 straps start at the channel edge so that the channel's M6 pieces run under both M9 straps
 set m5_offset [expr { fmod($channel_left + 0.3, 5.4) }]
@@ -19,8 +17,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $m5_offset
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid top -layer M8 -width $strap_width -spacing $pair_spacing -pitch $pair_pitch \
-  -offset $m8_offset -starts_with POWER
+add_pdn_stripe -grid top -layer M8 -width $m8_width -spacing $m8_spacing -pitch $pin_pitch -offset $m8_offset \
+  -starts_with POWER
 add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -pitch $pair_pitch \
   -offset $m9_offset -starts_with POWER
 
@@ -31,6 +29,17 @@ add_pdn_stripe -grid top -layer M9 -width $strap_width -spacing $pair_spacing -p
 set m7_offset [expr { $m9_offset + ($strap_width - $m7_width) / 2.0 }]
 add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr { $strap_width + $pair_spacing - $m7_width }] \
   -pitch $pair_pitch -offset $m7_offset -starts_with POWER
+
+# the same straps again halfway between the pairs, where no M9 strap is above them, to shorten the M6 runs
+# from the band macros; this set stays clear of the channels
+add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr { $strap_width + $pair_spacing - $m7_width }] \
+  -pitch $pair_pitch -offset [expr { fmod($m7_offset + $pair_pitch / 2.0, $pair_pitch) }] -starts_with POWER
+
+# bank centre straps, repeated at the east banks' offset
+set centre_offset [expr { [lindex $bank_centres 0] - ($centre_strap_width + $centre_strap_spacing) / 2.0 }]
+add_pdn_stripe -grid top -layer M7 -width $centre_strap_width -spacing $centre_strap_spacing -pitch $channel_right \
+  -offset $centre_offset -starts_with POWER
+
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -39,17 +39,22 @@ foreach net_name { VDD VSS } {
   }
 }
 
-# bump pads 16 um wide on the M9 straps, each rail at a 50 um pitch, the two rails staggered by half of it
+# bump pads 16 um wide on the M9 straps in rows half a pad pitch apart, centred on the die; on each strap the
+# rows alternate between the rails, and the next pair of straps starts with the other rail, so that both
+# rails have bumps near the straps' ends
 set pad_width 16.0
 set pad_pitch 50.0
 set point_step 2.0
-set first_pad { VDD 0.5 VSS 1.0 }
+set row_step [expr { $pad_pitch / 2.0 }]
+set row_count [expr { int(($die_height - $pad_width) / $row_step) + 1 }]
+set first_row [expr { ($die_height - ($row_count - 1) * $row_step) / 2.0 }]
+set first_parity { VDD 0 VSS 1 }
 
 set path [file join $::env(RESULTS_DIR) power_sources.toml]
 set out [open $path w]
 puts $out "# feed points under the bump pads, written by flow/llc_slice/supply.tcl from the power grid"
 puts $out "\[power\]"
-foreach { net_name first } $first_pad {
+foreach { net_name parity } $first_parity {
   set net [$block findNet $net_name]
   set straps {}
   foreach swire [$net getSWires] {
@@ -64,12 +69,15 @@ foreach { net_name first } $first_pad {
   }
   set straps [lsort -real -unique $straps]
   set points {}
+  set pair 0
   foreach x $straps {
-    for { set y [expr { $first * $pad_pitch }] } { $y + $pad_width / 2 <= $die_height } { set y [expr { $y + $pad_pitch }] } {
+    for { set row [expr { ($pair + $parity) % 2 }] } { $row < $row_count } { incr row 2 } {
+      set y [expr { $first_row + $row * $row_step }]
       for { set d [expr { -$pad_width / 2 + $point_step / 2 }] } { $d < $pad_width / 2 } { set d [expr { $d + $point_step }] } {
         lappend points [format {["M9", %.3f, %.3f]} $x [expr { $y + $d }]]
       }
     }
+    incr pair
   }
   puts $out "sources.$net_name = \["
   puts $out "  [join $points ",\n  "]"
