@@ -1,0 +1,345 @@
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+set report_dir $::env(REPORTS_DIR)
+file mkdir $report_dir
+
+proc eco_step {name script} {
+  set start [clock milliseconds]
+  uplevel 1 $script
+  puts [format "eco step %s: %.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# libraries of both corners, with the bank's views
+eco_step load {
+  define_corners slow fast
+  foreach lib $::env(ECO_SLOW_LIBS) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(ECO_FAST_LIBS) {
+    read_liberty -corner fast $lib
+  }
+  read_db $::env(ECO_ODB)
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join $flow_dir common dont_use.tcl]
+}
+set block [ord::get_db_block]
+
+# One mode and corner role at a time, since the derates apply to every corner of the session. With
+# scan_en free its nets are timed and repaired; held, the figures are those of the functional mode.
+# The port budgets count from the registers' mean clock arrival only once the tree is marked as built.
+set ::clock_tree_built 1
+proc eco_constraints {mode role scan_free} {
+  set ::env(SIGNOFF_MODE) $mode
+  set ::env(SIGNOFF_ROLE) $role
+  if {$scan_free} {
+    set ::env(SCAN_EN_FREE) 1
+  } else {
+    unset -nocomplain ::env(SCAN_EN_FREE)
+  }
+  unset_timing_derate
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+# the timer sees extracted wires only through a parasitics file, read here for each corner
+proc eco_extract {{over_faults 0}} {
+  if {$over_faults} {
+    extract_parasitics -ext_model_file $::env(ECO_RC_RULES) -allow_connection_faults
+  } else {
+    extract_parasitics -ext_model_file $::env(ECO_RC_RULES)
+  }
+  write_spef $::env(ECO_SPEF)
+  read_spef -corner slow $::env(ECO_SPEF)
+  read_spef -corner fast $::env(ECO_SPEF)
+}
+
+# pins over their slew limit at one corner, from the timer's list of violators
+proc eco_slew_misses {label corner} {
+  set report $::report_dir/slew_${label}_$corner.rpt
+  report_check_types -max_slew -violators -corner $corner > $report
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  set count 0
+  set scan_count 0
+  set worst_slew 0.0
+  set worst_pin none
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
+      continue
+    }
+    incr count
+    if {[string match */SE $pin]} {
+      incr scan_count
+    }
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin $pin
+    }
+  }
+  if {$count != [regexp -all {\(VIOLATED\)} $text]} {
+    error "unread lines in $report"
+  }
+  puts [format "eco slew %s %s: %d pins over, %d of them scan enables, worst %.1f ps at %s" \
+    $label $corner $count $scan_count $worst_slew $worst_pin]
+  return [list $count $scan_count $worst_slew]
+}
+
+proc eco_slew_report {label} {
+  eco_constraints func slow 1
+  set misses [dict create]
+  foreach corner {slow fast} {
+    dict set misses $corner [eco_slew_misses $label $corner]
+  }
+  puts "eco load $label: [sta::max_capacitance_violation_count] pins over the capacitance limit,\
+    [sta::max_fanout_violation_count] over the fanout limit"
+  return $misses
+}
+
+proc eco_worst_slack {delay corner} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    error "no $delay path at the $corner corner"
+  }
+  return $worst
+}
+
+# setup and hold in func with scan_en held at 0, each corner with its own derates, and hold at the
+# fast corner with the aged clock cells
+proc eco_timing_report {label} {
+  set figures [dict create]
+  foreach {mode role} {func slow func fast func_aged fast} {
+    eco_constraints $mode $role 0
+    dict set figures setup_${mode}_$role [eco_worst_slack max $role]
+    dict set figures hold_${mode}_$role [eco_worst_slack min $role]
+  }
+  dict for {name slack} $figures {
+    puts [format "eco timing %s %s: %.1f ps" $label $name $slack]
+  }
+  return $figures
+}
+
+# cells by master and place, and nets by their pin count
+proc eco_snapshot {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  set nets [dict create]
+  foreach net [$::block getNets] {
+    dict set nets [$net getName] [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  }
+  return [list $cells $nets]
+}
+
+# Legalize the new and resized cells around the others, which stay where they are, then route the
+# nets that changed. Only those nets lose their wire: taking off the wires of the neighbours as well
+# (2,263 nets for 515 changed cells) crowded the routes over the shadow-tag macros, where the router
+# left 41 violations.
+proc eco_place_and_route {snapshot} {
+  lassign $snapshot cells nets
+  set locked {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  eco_step detailed_placement {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # changed cells and nets
+  set added 0
+  set resized 0
+  set moved 0
+  set changed {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {![dict exists $cells $name]} {
+      incr added
+    } elseif {[lindex [dict get $cells $name] 0] ne [lindex $now 0]} {
+      incr resized
+    } elseif {[dict get $cells $name] ne $now} {
+      incr moved
+    } else {
+      continue
+    }
+    lappend changed $inst
+  }
+  set removed [expr {[dict size $cells] + $added - [llength [$::block getInsts]]}]
+  set touched [dict create]
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched $net 1
+      }
+    }
+  }
+  foreach net [$::block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial]} {
+      continue
+    }
+    if {![dict exists $nets $name]
+        || [dict get $nets $name] != [llength [$net getITerms]] + [llength [$net getBTerms]]} {
+      dict set touched $net 1
+    }
+  }
+  set destroyed 0
+  dict for {net -} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  puts "eco cells: $added added, $resized resized, $moved moved, $removed removed;\
+    [dict size $touched] nets changed, $destroyed wires taken off"
+
+  eco_step global_route {
+    global_route -end_incremental
+  }
+
+  # The flow's detailed route, its trunk passes and its calls on violations left. A pin without a way
+  # in (DRT-1231) can stop the router on a net that the ECO did not touch: that net loses its wire and
+  # the route is started again, three times at most.
+  set ::all_args [list -output_drc $::report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
+    -drc_report_iter_step 5]
+  eco_step detailed_route {
+    for {set attempt 1} {1} {incr attempt} {
+      if {![catch {detailed_route {*}$::all_args} message]} {
+        break
+      }
+      if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+        error $message
+      }
+      set db_net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+      puts "eco route: no access to $pin_name, the wire of [$db_net getName] is taken off"
+      odb::dbWire_destroy [$db_net getWire]
+    }
+    source [file join $::flow_dir llc_slice route_trunk.tcl]
+  }
+  check_antennas
+
+  # fill with the masters that the flow's fill step used
+  filler_placement $::fill_masters
+  global_connect
+  check_placement
+}
+
+# misses and timing on the routed layout
+eco_step extract_before {
+  eco_extract
+}
+eco_step report_before {
+  set slew_before [eco_slew_report before]
+  set timing_before [eco_timing_report before]
+}
+
+# room for new cells, and the flow's routing layers and trunk nets
+set fill_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] eq "CORE_SPACER" && [lsearch -exact $fill_masters [$master getName]] < 0} {
+    lappend fill_masters [$master getName]
+  }
+}
+remove_fillers
+source [file join $flow_dir llc_slice route_layers.tcl]
+
+# Slew, capacitance and fanout are repaired with scan_en free on the extracted wires, at the slow
+# corner, where slews are largest. The repair sees the nets that it makes only as estimates until they
+# are routed, so it aims at 80 ps of the 100 ps limit. The extraction itself needs no margin: on run
+# top_route_6 the sign-off's slews at the pins over the limit read 2 to 4 % below this session's.
+set slew_margin 20
+set cap_margin 10
+set rounds 2
+for {set round 1} {$round <= $rounds} {incr round} {
+  eco_constraints func slow 1
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  eco_step repair_design_$round {
+    repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+  }
+
+  # The repair's buffers on data nets took setup at SS from 60.3 to 12.1 ps in a trial on run
+  # top_route_7. With scan_en held, the worst path is repaired back to the routed layout's own worst
+  # slack.
+  eco_constraints func slow 0
+  eco_step repair_timing_$round {
+    repair_timing -setup -setup_margin [expr {max(0.0, [dict get $timing_before setup_func_slow])}] -repair_tns 0
+  }
+  eco_place_and_route $snapshot
+
+  # with router violations left, the figures are read over the faults and the stage fails at the end
+  set violations [route_violations $report_dir/5_route_drc.rpt]
+  eco_step extract_$round {
+    eco_extract [expr {$violations > 0}]
+  }
+  set slew_after [eco_slew_report round_$round]
+  if {$violations > 0 || ([lindex [dict get $slew_after slow] 1] == 0 && [lindex [dict get $slew_after fast] 1] == 0)} {
+    break
+  }
+  if {$round < $rounds} {
+    remove_fillers
+  }
+}
+set timing_after [eco_timing_report after]
+
+# hold is repaired only where the ECO left it below zero and worse than before, on a clean route
+set hold_broken 0
+foreach name {hold_func_slow hold_func_fast hold_func_aged_fast} {
+  if {$violations == 0 && [dict get $timing_after $name] < min(0.0, [dict get $timing_before $name])} {
+    set hold_broken 1
+  }
+}
+if {$hold_broken} {
+  remove_fillers
+  eco_constraints func_aged fast 0
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  eco_step repair_hold {
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  }
+  eco_place_and_route $snapshot
+  set violations [route_violations $report_dir/5_route_drc.rpt]
+  eco_step extract_hold {
+    eco_extract [expr {$violations > 0}]
+  }
+  set slew_after [eco_slew_report after_hold]
+  set timing_after [eco_timing_report after_hold]
+}
+
+eco_step write {
+  write_db $::env(ECO_ODB_OUT)
+}
+
+# before and after
+puts "eco summary: pins over the slew limit, of them scan enables, worst slew in ps"
+foreach corner {slow fast} {
+  puts "eco summary slew $corner: [dict get $slew_before $corner] -> [dict get $slew_after $corner]"
+}
+dict for {name slack} $timing_after {
+  puts [format "eco summary %s: %.1f -> %.1f ps" $name [dict get $timing_before $name] $slack]
+}
+puts "eco summary router violations: $violations"
+
+# the stage fails on scan-enable pins over the limit and on violations left by the router
+set scan_left [expr {[lindex [dict get $slew_after slow] 1] + [lindex [dict get $slew_after fast] 1]}]
+if {$scan_left > 0 || $violations > 0} {
+  puts "eco failed: $scan_left scan-enable pins over the slew limit, $violations router violations"
+  exit 1
+}
