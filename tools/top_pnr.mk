@@ -80,7 +80,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 TOP_ROUTE_HOOKS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/route_layers.tcl llc_slice/grt_repair.tcl llc_slice/route_trunk.tcl \
 	common/port_buffers.tcl common/trunk_nets.tcl common/route_finish.tcl) $(LLC_ROOT)/tools/route_net_layers.tcl
 
-.PHONY: top-grt top-route top-final
+.PHONY: top-grt top-route top-eco top-final
 
 # global route on its own, judged before the detailed route; the last congestion report must show no overflow
 top-grt: top-cts
@@ -96,9 +96,36 @@ top-route: top-grt
 		grep -E "Number of violations" $(TOP_LOGS)/5_2_route.log | tail -1 | tee /dev/stderr | \
 			grep -q -E "Number of violations = 0\.$$")
 
+TOP_ECO := $(TOP_BUILD)/eco
+TOP_ECO_SPEF ?= $(TOP_ECO)/5_4_eco.spef
+TOP_MIN_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(TOP_CONFIG))
+TOP_MIN_CLK_LAYER := $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' $(TOP_CONFIG))
+TOP_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(TOP_CONFIG))
+TOP_ECO_ENV = ECO_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_ODB_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) \
+	ECO_SLOW_LIBS="$(TOP_SS_LIBS)" ECO_FAST_LIBS="$(TOP_FF_LIBS)" ECO_SPEF=$(TOP_ECO_SPEF) \
+	ECO_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LLC_DERATE_DIR=$(DERATE_DIR) REPORTS_DIR=$(TOP_ECO) \
+	MIN_ROUTING_LAYER=$(TOP_MIN_LAYER) MAX_ROUTING_LAYER=$(TOP_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(TOP_MIN_CLK_LAYER) \
+	HOLD_SLACK_MARGIN=$(TOP_HOLD_MARGIN) LLC_NET_LAYERS_TCL=$(LLC_ROOT)/tools/route_net_layers.tcl \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+TOP_ECO_SCRIPTS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/eco.tcl llc_slice/route_layers.tcl llc_slice/route_trunk.tcl \
+	common/trunk_nets.tcl common/route_finish.tcl) $(LLC_ROOT)/tools/route_net_layers.tcl
+
+# slew repair on the extracted routed layout with scan_en free, as an ECO on the router's database after
+# fill; its result replaces the copy 5_route.odb that the finish reads, and a scan-enable pin over the
+# slew limit or a violation left by the router fails the stage
+top-eco: top-route
+	$(call top_stage,eco,$(TOP_ECO_SCRIPTS) $(TOP_SDC) $(TOP_VIEWS),$(TOP_STAMPS)/route.key,\
+		mkdir -p $(TOP_ECO) && \
+		cd $(LLC_ROOT) && env $(TOP_ECO_ENV) $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit \
+			$(LLC_ROOT)/flow/llc_slice/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1; status=$$?; \
+		grep -E "^eco (summary|step|cells|failed)" $(TOP_LOGS)/5_4_eco.log; \
+		test $$status -eq 0 && grep -q "^eco summary router violations: 0$$" $(TOP_LOGS)/5_4_eco.log)
+
 # the final views, with the bank's layout merged into the top's
-top-final: top-route bank-final
-	$(call top_stage,final,$(TOP_CONFIG) $(LLC_ROOT)/flow/llc_slice/final_report.tcl $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/route.key,\
+top-final: top-eco bank-final
+	$(call top_stage,final,$(TOP_CONFIG) $(LLC_ROOT)/flow/llc_slice/final_report.tcl $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/eco.key,\
 		$(TOP_ORFS_MAKE) BANK_LAYOUT_DIR=$(BANK_FINAL) do-finish do-gds && \
 		mkdir -p $(TOP_FINAL) && \
 		cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP_TOP).def && \
