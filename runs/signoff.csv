@@ -1,2 +1,19 @@
 name,figure,value
-llc_bank,synth_cells,29428
+llc_bank,bench_hit_latency_cycles,10
+llc_bank,bench_idle_end_ns,8900.6
+llc_bank,bench_idle_start_ns,6150.6
+llc_bank,bench_load_end_ns,5383.1
+llc_bank,bench_load_start_ns,2883.1
+llc_bank,bench_requests_per_kcycle,1000
+llc_bank,cell_area_um2,7750.51
+llc_bank,core_area_um2,61619.4
+llc_bank,die_area_um2,62735.9
+llc_bank,excepted_endpoints,0
+llc_bank,exceptions,2
+llc_bank,hold_slack_ns,0.008347
+llc_bank,period_ns,1.25
+llc_bank,power_mw,53.6226
+llc_bank,setup_slack_ns,0.024202
+llc_bank,synth_cells,29056
+llc_bank,timed_endpoints,84068
+llc_bank,wire_length_um,773013
