@@ -213,22 +213,38 @@ proc eco_place_and_route {snapshot} {
     global_route -end_incremental
   }
 
-  # The flow's detailed route, its trunk passes and its calls on violations left. A pin without a way
-  # in (DRT-1231) can stop the router on a net that the ECO did not touch: that net loses its wire and
-  # the route is started again, three times at most.
-  set ::all_args [list -output_drc $::report_dir/5_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-    -drc_report_iter_step 5]
+  # The flow's detailed route and its trunk passes. A pin without a way in (DRT-1231) can stop the
+  # router on a net that the ECO did not touch: that net loses its wire and the route is started again,
+  # three times at most.
+  set drc_report $::report_dir/5_route_drc.rpt
+  set ::all_args [list -output_drc $drc_report -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5]
   eco_step detailed_route {
-    for {set attempt 1} {1} {incr attempt} {
-      if {![catch {detailed_route {*}$::all_args} message]} {
-        break
+    eco_detailed_route
+
+    # On run top_route_8 the incremental route kept 25 markers in the band's congested middle for over
+    # 30 minutes. The nets of the markers lose their wires and are routed again, twice at most, and
+    # then every signal wire goes and the whole top is routed again on the kept guides.
+    for {set retry 1} {$retry <= 2 && [eco_violation_count $drc_report] > 0} {incr retry} {
+      set nets [eco_violation_nets $drc_report]
+      puts "eco route: [eco_violation_count $drc_report] violations left, the wires of [llength $nets] nets taken off"
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
       }
-      if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-        error $message
+      eco_detailed_route
+    }
+    if {[eco_violation_count $drc_report] > 0} {
+      set count 0
+      foreach net [$::block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr count
+        }
       }
-      set db_net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
-      puts "eco route: no access to $pin_name, the wire of [$db_net getName] is taken off"
-      odb::dbWire_destroy [$db_net getWire]
+      puts "eco route: [eco_violation_count $drc_report] violations left, all $count signal wires taken off"
+      set ::all_args [list -output_drc $drc_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5]
+      eco_detailed_route
     }
     source [file join $::flow_dir llc_slice route_trunk.tcl]
   }
@@ -238,6 +254,53 @@ proc eco_place_and_route {snapshot} {
   filler_placement $::fill_masters
   global_connect
   check_placement
+}
+
+# the router, started again on a pin without access
+proc eco_detailed_route {} {
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route {*}$::all_args} message]} {
+      break
+    }
+    if {$attempt > 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    set db_net [$::block findNet [get_full_name [get_nets -of_objects [get_pins $pin_name]]]]
+    puts "eco route: no access to $pin_name, the wire of [$db_net getName] is taken off"
+    odb::dbWire_destroy [$db_net getWire]
+  }
+}
+
+# the markers in the router's violation report
+proc eco_violation_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# the signal nets named in the router's violation report
+proc eco_violation_nets {report} {
+  set nets {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [split [string trim $sources]] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [lsearch -exact $nets $net] < 0} {
+          lappend nets $net
+        }
+      }
+    }
+  }
+  close $channel
+  return $nets
 }
 
 # misses and timing on the routed layout
