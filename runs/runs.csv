@@ -40,3 +40,4 @@ top_route_6a,2026-12-24,llc_slice,cts,-740.5,,,,not run,,,reset synchronizers wi
 top_route_6b,2026-12-24,llc_slice,route,,,,0,1,,,unit vote by driven cells; a pin short at the north edge beside an M7 strap; flat setup +39.7 ps and hold +7.0 ps over the fault; clock slew 74.9 ps at the near station
 top_route_6,2026-12-24,llc_slice,route,62.1,0.0,-1.4,0,0,147410,277686,pins clear of the M7 straps; flat setup +39.7 ps and hold +6.2 ps; sign-off slack 72 of 72 and the reset crossing mended; electrical 8811 scan-enable pins over 100 ps
 top_route_7,2026-12-24,llc_slice,route,60.3,0.0,4.9,0,0,148631,277709,far station buffer and half roots a quarter of the way; own checks all pass (insertion 555.9 ps; skew 57.2 ps; clock slew 56.0 ps; hold cells 8.08%)
+top_route_8,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277748,grid for the sign-off's block loading (R27) and the post-route ECO stage; flat setup +8.1 ps; own drop 1.22/1.55%; sign-off slack 72 of 72; electrical 18 pins over at SS with no scan enable among them
