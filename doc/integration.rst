@@ -764,7 +764,5 @@ the design.
      - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 with the command at version 1.6d, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6)
    * - ``llc_slice:drc``
      - V6.S.1-2-3 (4,784 markers) and M7.W.2 (404) in run top_signoff_2, in the M6 to M9 via stacks; the grid reaches the M6 straps one via layer at a time since top_route_5. The drc group has not ended on any later top: on top_route_8 it had written 53 of its 673 window reports after 40 minutes at -j 4, and those hold no V6.S or M7.W marker but 8,664 V7.M8.AUX.2 markers at the new M7-M8 cuts, a rule of the same family as V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the bank's run counts among the 12 rules that stock blocks break too and does not judge; whether it judges V7.M8.AUX.2 at the top is not known until the group ends, and the reading by hand is no verdict
-   * - ``llc_slice:levels``
-     - no whole run of the top has been made on top_route_8, whose group-by-group runs share a build folder with the bank's whole runs of bank_route_6; a whole run with memory beside the bank's run was stopped by the kernel at 18 GB (the machine has 47 GB), so the top's whole run has to run alone, about three and a quarter hours
    * - ``llc_slice:record``
-     - runs/signoff.csv holds no row for llc_slice: no whole run of the top with --record on top_route_8 (see llc_slice:levels)
+     - runs/signoff.csv holds no row for llc_slice: no whole run of the top with --record on top_route_8: a whole run beside the bank's run was stopped by the kernel at 18 GB of its 47 GB, so it has to run alone, about three and a quarter hours

@@ -52,12 +52,27 @@ count by under 1%.
 Sign-off
 --------
 
-The whole run with ``patience = 3`` and ``--record`` started at
-commit b8d992d. At the end of the session these groups had passed: lock,
-placement, size, structure, design, grid, lvs, equiv, coverage, rtl,
-crossings, macros, parasitics, routing, slack (72 of 72), corners, bench,
-power, ir, gatesim, drc and mutants. Electrical passed 25 of 26 items; the
-one left fails because the pending row for the seven port buffers no
-longer has a failure under it, and the row is now removed. The timer's
-audit (sdc, exceptions, clocks, constrained) and the record had not ended,
-so the run has no verdict and runs/signoff.csv holds no row from it.
+A first whole run with ``patience = 3`` and ``--record`` started at commit
+b8d992d in one session and had not ended when the session did. A second
+one, at commit e03a457 in the next session, ran with ``-j 10`` and the
+timer's audit of all four modes side by side (about 1 h 45 min each); an
+attempt before it had stopped when the disk filled. Every
+check passed; the run failed only on the pending rows of the audit groups
+and the record, under which nothing failed any more, and those rows left
+the list. Its figures went into ``runs/signoff.csv``::
+
+    PASS  slack        72 of 72 items passed, 1267 s
+    PASS  electrical   25 of 25 items passed, 1256 s
+    FAIL  sdc          42 of 43 items passed, 7433 s
+            fail pending/*: nothing fails under the pending row llc_bank:sdc: remove the row
+    SIGNOFF FAIL llc_bank (not signed off): 24 passed; failed: clocks, sdc, constrained, exceptions, record
+
+A third whole run, started at commit 7b5b5e0 (the checkout moved to 3459562 while it ran, which changed no file that the bank's run reads), with those rows gone and the figures
+recorded, compared the figures with the record and passed::
+
+    PASS  sdc          42 of 42 items passed, 7336 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS llc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It ran in the build folder that the top's runs of ``top_route_8`` used, and
+the top's ``levels`` item, run alone after it, found it and passed.
