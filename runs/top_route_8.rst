@@ -132,11 +132,11 @@ both at ``-j 4``.
    * - drc
      - not ended: 53 of 673 window reports after 40 minutes
 
-The bank's run had not written its report when the ``ir`` item ran, so the
-banks drew no power in it. The scratch analysis of this grid that gave the
-banks their power (R27) put the banks' own worst points at 0.87%, under the
-band macro's, so the figure is expected to hold, but that run was not made
-on this layout. The remaining slew pins are inputs of repair buffers on
+The bank's run had not written its report when the ``ir`` item first ran,
+so the banks drew no power in it (35.9 mW in all). Run again alone after
+the bank's whole run had passed, with 250 mW in all, it read the same
+0.92% and 1.24%, worst at the band's counter SRAM, with the banks' own
+nodes at 0.695 V (0.74%). The remaining slew pins are inputs of repair buffers on
 nets that cross a bank, where the repair can place no buffer.
 
 What went unchecked
