@@ -17,3 +17,22 @@ llc_bank,setup_slack_ns,0.024202
 llc_bank,synth_cells,29056
 llc_bank,timed_endpoints,84068
 llc_bank,wire_length_um,773013
+llc_slice,bench_hit_latency_cycles,10
+llc_slice,bench_idle_end_ns,8900.6
+llc_slice,bench_idle_start_ns,6150.6
+llc_slice,bench_load_end_ns,5383.1
+llc_slice,bench_load_start_ns,2883.1
+llc_slice,bench_requests_per_kcycle,1000
+llc_slice,cell_area_um2,20016.5
+llc_slice,core_area_um2,335760
+llc_slice,die_area_um2,336068
+llc_slice,excepted_endpoints,9464
+llc_slice,exceptions,14
+llc_slice,hold_slack_ns,0.009414
+llc_slice,max_delays_ns,11.25
+llc_slice,period_ns,1.25
+llc_slice,power_mw,250.362
+llc_slice,setup_slack_ns,0.032679
+llc_slice,synth_cells,50080
+llc_slice,timed_endpoints,201190
+llc_slice,wire_length_um,2.77878e+06
