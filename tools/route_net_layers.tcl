@@ -9,3 +9,10 @@ proc llc_net_layers {nets layers} {
   set_net_routing -layers $layers [get_nets $names]
   puts "net layers: [llength $names] nets on $layers"
 }
+
+# set_net_routing -max_length has both routers route the net first and give way last, so that it does
+# not detour through a crowded region; the length is in microns
+proc llc_net_max_length {net length} {
+  set_net_routing -max_length $length [get_nets [$net getName]]
+  puts [format "net length: %s at most %.1f um" [$net getName] $length]
+}
