@@ -64,11 +64,13 @@ proc eco_slew_misses {label corner} {
   set scan_count 0
   set worst_slew 0.0
   set worst_pin none
+  set ::eco_pins($label,$corner) {}
   foreach line [split $text \n] {
     if {![regexp {^(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+\(VIOLATED\)$} $line -> pin limit slew slack]} {
       continue
     }
     incr count
+    lappend ::eco_pins($label,$corner) $pin
     if {[string match */SE $pin]} {
       incr scan_count
     }
@@ -303,6 +305,68 @@ proc eco_violation_nets {report} {
   return $nets
 }
 
+# The drivers of the pins still over the slew limit, where they are buffers weaker than BUFx12f, become
+# BUFx12f of their own threshold voltage; their nets are routed again. A net whose driver is already
+# that strong is a long one over the shadow-tag macros, where no buffer can stand (on top_route_8 three
+# nets of about 80 um with 150 um of wire, driven by BUFx12f to BUFx24): its driver becomes BUFx24, and
+# the router is asked to keep it within a quarter over its pins' box, so that it routes that net first and
+# straight. A pin whose driver is no buffer is listed and left.
+proc eco_strengthen {pins} {
+  set drivers [dict create]
+  set long_nets [dict create]
+  set left {}
+  foreach pin $pins {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco strengthen: no pin $pin in the database"
+    }
+    set driver NULL
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver $net_iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      lappend left "$pin (no cell drives it)"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $drivers [$inst getName]]} {
+      continue
+    }
+    if {![regexp {^BUFx(\d+)f?_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
+      lappend left "$pin ($master)"
+    } elseif {$size < 12} {
+      dict set drivers [$inst getName] BUFx12f_ASAP7_75t_$vt
+    } elseif {![dict exists $long_nets [[$iterm getNet] getName]]} {
+      # the global router plans a net again only once its pins change, so the load pin is taken off and
+      # put on again
+      set net [$iterm getNet]
+      dict set long_nets [$net getName] 1
+      set box [$net getTermBBox]
+      set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+      if {$size < 24} {
+        dict set drivers [$inst getName] BUFx24_ASAP7_75t_$vt
+      }
+      llc_net_max_length $net [expr {1.25 * $span}]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $net
+      }
+    }
+  }
+  dict for {name master} $drivers {
+    replace_cell $name $master
+  }
+  puts "eco strengthen: [dict size $drivers] drivers resized, [dict size $long_nets] long nets held to their\
+    length, [llength $left] pins left as they are: $left"
+  return [expr {[dict size $drivers] + [dict size $long_nets]}]
+}
+
 # misses and timing on the routed layout
 eco_step extract_before {
   eco_extract
@@ -329,7 +393,7 @@ source [file join $flow_dir llc_slice route_layers.tcl]
 # top_route_6 the sign-off's slews at the pins over the limit read 2 to 4 % below this session's.
 set slew_margin 20
 set cap_margin 10
-set rounds 2
+set rounds 1
 for {set round 1} {$round <= $rounds} {incr round} {
   eco_constraints func slow 1
   set snapshot [eco_snapshot]
@@ -353,12 +417,43 @@ for {set round 1} {$round <= $rounds} {incr round} {
     eco_extract [expr {$violations > 0}]
   }
   set slew_after [eco_slew_report round_$round]
-  if {$violations > 0 || ([lindex [dict get $slew_after slow] 1] == 0 && [lindex [dict get $slew_after fast] 1] == 0)} {
+  set slew_label round_$round
+  # On run top_route_8 one round left 25 pins over the limit at the slow corner, none a scan enable:
+  # inputs of the round's own buffers in the band's middle, whose routes there detour (2.9 kOhm and
+  # 19 fF on a net of 18 um). Two more rounds of this repair made it worse (39, then 46 pins, worst
+  # 183.9 ps, and setup at SS from +30.1 to -10.6 ps), since their new buffers land in the same crowded
+  # middle, so one round is run and the pins left get stronger drivers below.
+  if {$violations > 0 || ([lindex [dict get $slew_after slow] 0] == 0 && [lindex [dict get $slew_after fast] 0] == 0)} {
     break
   }
   if {$round < $rounds} {
     remove_fillers
   }
+}
+
+# pins still over the slew limit get stronger drivers, in two rounds at most
+for {set round 1} {$round <= 2 && $violations == 0} {incr round} {
+  set pins [lsort -unique [concat $::eco_pins($slew_label,slow) $::eco_pins($slew_label,fast)]]
+  if {[llength $pins] == 0} {
+    break
+  }
+  remove_fillers
+  eco_constraints func slow 1
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  if {[eco_strengthen $pins] == 0} {
+    global_route -end_incremental
+    filler_placement $::fill_masters
+    global_connect
+    break
+  }
+  eco_place_and_route $snapshot
+  set violations [route_violations $report_dir/5_route_drc.rpt]
+  eco_step extract_strengthen_$round {
+    eco_extract [expr {$violations > 0}]
+  }
+  set slew_label strengthen_$round
+  set slew_after [eco_slew_report $slew_label]
 }
 set timing_after [eco_timing_report after]
 
