@@ -40,13 +40,14 @@ endef
 
 # arguments: folder of the bank's views, file for the faults
 # the views must come from the routed database, and the timer must have seen its extraction (LPN-0014 says
-# that a plain extract_parasitics reached no timing, so the arcs carry no wire delay)
+# that a plain extract_parasitics reached no timing, so the arcs carry no wire delay unless a parasitics
+# file written from it is read after it)
 define handoff_views_origin
 	for corner in $(HANDOFF_CORNERS); do \
 		log=$(1)/abstract_$$corner.log; \
 		if [ ! -s $$log ]; then echo "bank views $$corner: no log $$log" >> $(2); continue; fi; \
 		grep -q -E "^read \S+/6_final\.odb" $$log || echo "bank views $$corner: not written from a 6_final.odb" >> $(2); \
-		if grep -q -E "LPN-0014|STA-9772" $$log; then \
+		if ! awk '/LPN-0014|STA-9772/ {bad = 1} /^read [^ ]+\.spef / {bad = 0} END {exit bad}' $$log; then \
 			echo "bank views $$corner: timed without the wires of the extraction (LPN-0014 in $$log)" >> $(2); fi; \
 	done
 
