@@ -272,24 +272,24 @@ from that arrival.
      - run
    * - insertion delay, ``clk`` pin to every register and macro clock pin, flat, SS without derates
      - at most 595 ps
-     - 569.9 ps
-     - ``top_route_8``
+     - 569.8 ps
+     - ``top_route_9``
    * - insertion delay at FF, the same pins
      -
      - 361.9 ps
-     - ``top_route_8``
+     - ``top_route_9``
    * - skew over the same pins
      - at most 100 ps
      - 68.0 ps at SS, 42.8 ps at FF
-     - ``top_route_8``
+     - ``top_route_9``
    * - clock slew at every pin of the tree, both levels
      - at most 60 ps
      - 60.0 ps
-     - ``top_route_8``
+     - ``top_route_9``
    * - top's registers less the banks' registers, mean arrival without derates
      - none
      - +14.5 ps at SS, +4.6 ps at FF
-     - ``top_route_8``
+     - ``top_route_9``
    * - partition clock pin to the bank's registers, mean, SS and FF without derates
      - about 300 ps
      - 281.8 ps and 171.5 ps, from the bank's view sessions
@@ -605,32 +605,32 @@ leakage and the rack's idle budget.
      - run
    * - aging at SS, setup
      - late cell derate 7% beyond OCV (1.124)
-     - flat setup +8.1 ps in ``func`` and ``func_aged``
-     - ``top_route_8``
+     - flat setup +7.8 ps in ``func`` and ``func_aged``
+     - ``top_route_9``
    * - hold at FF, fresh and aged
      - ``func`` fresh, ``func_aged`` with a late clock-cell derate 4% beyond OCV (1.092)
      - flat hold +10.9 ps in ``func`` and +6.7 ps in ``func_aged``
-     - ``top_route_8``
+     - ``top_route_9``
    * - clock slew
      - at most 60 ps
      - 60.0 ps
-     - ``top_route_8``
+     - ``top_route_9``
    * - data slew
      - at most 100 ps
-     - 18 pins over at SS (worst 133.6 ps), none a scan enable, open
-     - ``top_route_8``
+     - no pin over at SS, TT or FF in any mode, by the sign-off's electrical group
+     - ``top_route_9``
    * - clock trunk layers
      - M5 and M6 in the partitions, M6 and M7 at the top, from the root to the partition clock pins and every clock gate
      - 0 segments off their layers at either level
-     - ``bank_route_6``, ``top_route_8``
+     - ``bank_route_6``, ``top_route_9``
    * - SLVT share, for the always-on leakage
      - at most 25% of cells
      - 10.9% bank, 15.9% top, 12.8% whole
-     - ``top_route_8``
+     - ``top_route_9``
    * - idle standard-cell power
      - at most 15% of full load
      - 11.19%
-     - ``bank_route_6`` and ``top_route_8``
+     - ``bank_route_6`` and ``top_route_9``
 
 Estimates
 ---------
@@ -649,16 +649,16 @@ estimate.
      - as reported
      - the macros' typical views with the derates above
    * - top's setup and hold in every mode and corner, by the sign-off command
-     - slack 72 of 72 items (``top_route_8``)
+     - slack 72 of 72 items (``top_route_9``)
      - the bank's abstract and the macros' typical views
    * - top's setup in the flow's final report
-     - +29.4 ps (``top_route_8``)
+     - +29.4 ps (``top_route_9``)
      - the bank's abstract and the macros' typical views
    * - flat setup and hold across both levels
-     - +8.1 ps and +6.7 ps (``top_route_8``)
+     - +7.8 ps and +6.7 ps (``top_route_9``)
      - the macros' typical views, with both levels' netlists and extracted parasitics
    * - static drop of the top
-     - 0.92% and 1.24% by the sign-off command with the banks' power (``top_route_8``), 1.22% and 1.55% by the own check (``top_route_8``)
+     - 0.92% and 1.24% by the sign-off command with the banks' power (``top_route_8``), 1.22% and 1.55% by the own check (``top_route_9``)
      - the bank's abstract, the stated macro powers and the macros' clock-pin power from their typical views
    * - macro power and the idle share
      - 60.681 mW load, 23.263 mW idle, 10.54%
@@ -747,9 +747,9 @@ Open items
 ----------
 
 The items below stand in ``signoff/pending`` with their figures, as of runs
-``bank_route_6`` and ``top_route_8``. An item whose text begins with
-"tool:" is a fault of the sign-off command, with its reproduction, not of
-the design.
+``bank_route_6`` and ``top_route_9``. Both are faults of the sign-off
+command, with their reproduction, not of the design; the project's own
+check named in each stands in for it.
 
 .. list-table::
    :header-rows: 1
@@ -757,12 +757,6 @@ the design.
    * - item
      - figure and cause
    * - ``llc_slice:placement:legal``
-     - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7 and top_route_8); it fails on any fence member on a row line above a gap between runs of rows (here clk_trunk_entry in the north edge fence), and a 27-line DEF with one inverter in such a fence fails the same way, while the same check passes with the fences removed. make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7 and top_route_8)
-   * - ``llc_slice:electrical``
-     - slew over 100 ps on 18 pins at SS (worst 133.6 ps at load_slew239970/A), 3 at TT and 2 at FF in every mode on top_route_8, all inputs of repair buffers on nets that cross a bank, where no buffer can stand; the post-route ECO stage took the layout from 7,490 pins over at SS (6,345 scan enables) to 25 in its own extraction, and no scan-enable pin is over the limit any more. Stronger drivers or upper-layer routes for those nets are the next step
+     - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7, and in the whole runs on top_route_8 and top_route_9); it fails on any fence member on a row line above a gap between runs of rows (here clk_trunk_entry in the north edge fence), and a 27-line DEF with one inverter in such a fence fails the same way, while the same check passes with the fences removed. make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7, top_route_8 and top_route_9)
    * - ``llc_slice:lvs:wells``
-     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 with the command at version 1.6d, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6)
-   * - ``llc_slice:drc``
-     - V6.S.1-2-3 (4,784 markers) and M7.W.2 (404) in run top_signoff_2, in the M6 to M9 via stacks; the grid reaches the M6 straps one via layer at a time since top_route_5. The drc group has not ended on any later top: on top_route_8 it had written 53 of its 673 window reports after 40 minutes at -j 4, and those hold no V6.S or M7.W marker but 8,664 V7.M8.AUX.2 markers at the new M7-M8 cuts, a rule of the same family as V2.M3.AUX.2, V4.M5.AUX.2 and V5.M6.AUX.2, which the bank's run counts among the 12 rules that stock blocks break too and does not judge; whether it judges V7.M8.AUX.2 at the top is not known until the group ends, and the reading by hand is no verdict
-   * - ``llc_slice:record``
-     - runs/signoff.csv holds no row for llc_slice: no whole run of the top with --record on top_route_8: a whole run beside the bank's run was stopped by the kernel at 18 GB of its 47 GB, so it has to run alone, about three and a quarter hours
+     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6)

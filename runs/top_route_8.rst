@@ -139,12 +139,43 @@ the bank's whole run had passed, with 250 mW in all, it read the same
 nodes at 0.695 V (0.74%). The remaining slew pins are inputs of repair buffers on
 nets that cross a bank, where the repair can place no buffer.
 
-What went unchecked
--------------------
+Whole sign-off run
+------------------
 
-No whole run of the top was made, so ``levels``, ``record``, the timer's
-audit (``sdc``, ``exceptions``, ``clocks``, ``constrained``), ``bench``,
-``mutants``, ``gatesim`` and the other function groups did not run on this
-netlist. The ECO only buffers, resizes and restructures under the timer,
-and the equivalence group passed on ``top_route_7`` in a whole run that was
-stopped after 25 minutes, when memory ran short beside the bank's run.
+A whole run of the command with ``--record`` ran on this layout alone in its
+build folder (beside the next run's ECO stage), at ``-j 10``, in 9,042 s,
+with the command at version 1.6d. It ended in SIGNOFF FAIL with 25 groups
+passed; the two failures were the pending rows ``drc`` and ``record``, under
+which nothing failed any more::
+
+    PASS  mutants      2 of 2 items passed, 1845 s
+    OPEN  electrical   13 of 25 items passed, 1954 s
+    PASS  slack        72 of 72 items passed, 1989 s
+    OPEN  lvs          6 of 7 items passed, 3001 s
+    PASS  sdc          43 of 43 items passed, 6225 s
+    FAIL  drc          3 of 4 items passed, 9042 s
+    FAIL  record       0 of 1 items passed, 0 s
+    SIGNOFF FAIL llc_slice (not signed off): 25 passed; failed: drc, record;
+      open: placement, lvs, electrical; not applicable: frozen, antenna, rebuilt, faults
+
+- ``drc`` read 673 of the die's 3,363 windows of 10 um and found no marker
+  in a rule that it judges; its 346,653 markers lie in 16 rules that stock
+  blocks break too (the largest: V5.M6.AUX.2 98,445, V4.M5.AUX.2 81,675,
+  V7.M8.AUX.2 69,904, V2.M3.AUX.2 36,885). No V6.S or M7.W marker is left.
+- The timer's audit (``sdc``, ``exceptions``, ``clocks``, ``constrained``)
+  passed in every mode, and ``bench``, ``mutants`` (90% of mutants caught,
+  85% of control mutants), ``gatesim``, ``equiv``, ``crossings``,
+  ``levels`` and ``goals`` passed on this netlist.
+- ``electrical``, ``lvs`` (wells) and ``placement`` (legal) failed as
+  their pending rows say.
+- The run wrote the top's 19 main figures to ``runs/signoff.csv``: setup
+  slack +32.7 ps, hold slack +9.4 ps, 250.4 mW, 2,778,782 um of wire and
+  20,016.5 um2 of cell area.
+
+The remaining slew pins are not on nets that cross a bank, as this record
+first said: 15 of the 18 are short nets (15 to 22 um between their pins)
+in the band's crowded north middle, whose routes detour (net ``net248553``:
+89.5 um of wire, 2.9 kOhm and 19 fF for 18.4 um between its pins), and the
+other three are nets of about 80 um over the shadow-tag macros, driven by
+BUFx12f to BUFx24, with about 150 um of wire each. Run ``top_route_9``
+takes them on.
