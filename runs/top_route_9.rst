@@ -135,3 +135,24 @@ first attempt stopped on the bank's views: the check took the extraction
 message that every view session prints as a sign that the views were timed
 without wires, although each session reads back the parasitics file that
 it writes; the check now looks for that read after the message.
+
+Trunk listing and derates
+-------------------------
+
+``make trunk-listing`` on this layout and ``bank_route_6``, totals of each
+level (segments, trunk um, pin-access um, um and segments off the layers)::
+
+    llc_bank   all        5786       3503.8        105.6          0.0         0
+    clock_trunk llc_bank layers M5-M6 gates_reached 555 of 555 off_segments 0 unrouted_nets 0 PASS
+    llc_slice  all        3148       4189.7         93.2          0.0         0
+    clock_trunk llc_slice layers M6-M7 gates_reached 135 of 135 off_segments 0 unrouted_nets 0 PASS
+
+``make derate-reports`` wrote 24 reports, every derate in force. From the
+flat slice in ``func_aged`` at SS, as the timer holds them::
+
+    set_timing_derate -early 0.9500
+    set_timing_derate -cell_delay -late 1.1240
+    set_timing_derate -net_delay -late 1.0500
+    set_timing_derate -cell_delay -early 0.8550 on 3 library cells: fakeram7_256x32 fakeram7_64x256 fakeram_256x128
+    set_timing_derate -cell_delay -late 1.2360 on 3 library cells: fakeram7_256x32 fakeram7_64x256 fakeram_256x128
+    180 arcs checked, 0 differ from the derate files
