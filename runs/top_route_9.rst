@@ -16,7 +16,7 @@ The first round of slew repair is that of ``top_route_8`` and gave the
 same layout (25 pins over the limit at SS, 3 at FF, none a scan enable).
 The 25 pins are of two kinds:
 
-- 22 inputs of buffers on short nets (15 to 22 um between their pins) in
+- 22 pins, inputs and outputs of buffers, on short nets (15 to 22 um between their pins) in
   the band's crowded north middle, whose routes detour: net
   ``net248553`` has 89.5 um of wire, 52 um of it on M2 and M3, and in the
   sign-off's extraction 2.9 kOhm and 19 fF, for 18.4 um between its pins.
