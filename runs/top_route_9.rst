@@ -9,6 +9,13 @@ databases were taken over. The one change to their inputs, a procedure
 added to the router's net hook in ``tools/``, is called by the ECO stage
 only, so their stamps were carried over and they were not run again.
 
+The same change made the bank's route and final stages run again in this
+build folder. They wrote a DEF and netlist identical to those of
+``bank_route_6`` and a GDS that differed only in its date records; the GDS
+of the bank's passing run was put back before the top's final stage, so
+the top merges byte for byte the bank GDS that the bank's sign-off passed
+(SHA-256 beginning 909d05bb7695).
+
 ECO stage
 ---------
 
