@@ -736,6 +736,11 @@ and view) and ``NOTES.txt`` on how each view was written. ``LEVEL`` is
      - each chain's ports, clock, length and flip-flop order, for test generation
      - the run named in the release note
 
+No release note exists yet. ``make handoff`` last ran on the layouts of
+runs ``bank_route_6`` and ``top_route_9``, from the databases of commit
+216ae6e's flow, and wrote and checked every view above
+(``runs/top_route_9.rst``); the views are not committed.
+
 The extraction rules hold one process model, and the three SPEF files of a
 level carry the same parasitics. The Liberty views are written one corner
 to a session, without the port drivers of the constraints, and count from
