@@ -658,7 +658,7 @@ estimate.
      - +7.8 ps and +6.7 ps (``top_route_9``)
      - the macros' typical views, with both levels' netlists and extracted parasitics
    * - static drop of the top
-     - 0.92% and 1.24% by the sign-off command with the banks' power (``top_route_8``), 1.22% and 1.55% by the own check (``top_route_9``)
+     - 0.92% and 1.24% by the sign-off command with the banks' power, 1.22% and 1.55% by the own check (``top_route_9``)
      - the bank's abstract, the stated macro powers and the macros' clock-pin power from their typical views
    * - macro power and the idle share
      - 60.681 mW load, 23.263 mW idle, 10.54%
