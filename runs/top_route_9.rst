@@ -101,7 +101,7 @@ A whole run of the command (without ``--record``, so that ``record``
 compares this layout's figures with those that ``top_route_8`` wrote) ran
 on this layout at ``-j 11`` in the build folder that holds the bank's
 passing run, with ``signoff/pending`` holding only the two rows of the
-command's faults. Groups ended at this commit, from its log::
+command's faults. From its log::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -126,11 +126,29 @@ command's faults. Groups ended at this commit, from its log::
     PASS  corners      17 of 17 items passed, 1752 s
     PASS  power        4 of 4 items passed, 1808 s
     OPEN  lvs          6 of 7 items passed, 2654 s
+    PASS  ir           2 of 2 items passed, 5112 s
+    PASS  routing      6 of 6 items passed, 6157 s
+    PASS  exceptions   3 of 3 items passed, 6171 s
+    PASS  clocks       32 of 32 items passed, 6174 s
+    PASS  constrained  33 of 33 items passed, 6174 s
+    PASS  sdc          43 of 43 items passed, 6179 s
+    PASS  drc          3 of 3 items passed, 7492 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF OPEN llc_slice (not signed off): 28 passed; open: placement, lvs; not applicable: frozen, antenna, rebuilt, faults
 
-``electrical`` passes all 25 items, where ``top_route_8`` held 18 pins over
-the slew limit at SS, 3 at TT and 2 at FF. ``placement`` (legal) and
-``lvs`` (wells, 7,248 n-wells listed as on ``top_route_8``) fail as their
-pending rows say.
+The run took about 2 h 5 min (``drc`` ended last, at 7,492 s) and ended
+in SIGNOFF OPEN: every group passes except the two items of the command's
+faults. ``electrical`` passes all 25 items, where ``top_route_8`` held 18
+pins over the slew limit at SS, 3 at TT and 2 at FF. ``drc`` read the same
+673 windows and found no marker in a judged rule (346,696 markers in the 16
+stock rules). ``record`` passes 21 of 21: this layout's figures lie within
+2% of those that ``top_route_8`` wrote (setup slack +32.7 ps, hold slack
++9.4 ps, 250.4 mW, 2,778,145 um of wire). ``placement`` (legal) and ``lvs``
+(wells, 7,248 n-wells listed as on ``top_route_8``) fail as their pending
+rows say.
 
 Hand-off views
 --------------
