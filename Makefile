@@ -50,9 +50,12 @@ ci-early-top: bank-place
 # sign-off from a clean checkout: the bank to its layout and views, the top on the routed bank's views, the
 # sign-off command on each level in every mode, then the project's own checks and their bad inputs; every
 # part runs, and the target fails if any part failed. The bank's sign-off (about 1 h 45 min) runs beside
-# the top's flow (about 1 h 20 min), which reads only the bank's layout and views; the top's sign-off
-# waits for both, since its levels item reads the bank's report.
+# the top's flow (about 1 h 20 min) and the own checks (about 35 min), which read only the bank's layout
+# and views; the top's sign-off waits for both, since its levels item reads the bank's report, and has
+# the machine to itself. SIGNOFF_FLAGS=--release runs both levels against the release bars.
 SIGNOFF_BANK_CORES ?= 8
+SIGNOFF_TOP_CORES ?= 12
+SIGNOFF_FLAGS ?=
 OWN_CHECKS := signoff-timing derate-reports signoff-layout trunk-listing signoff-placement signoff-scan signoff-reset \
 	signoff-power signoff-drop
 OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-placement-bad signoff-sim-bad signoff-power-bad signoff-drop-bad
@@ -60,15 +63,15 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory bank-final || status=1; \
 	rm -f $(BUILD)/signoff_llc_bank.rc; \
-	{ $(SIGNOFF) run signoff/llc_bank.toml -j $(SIGNOFF_BANK_CORES) > $(BUILD)/signoff_llc_bank.log 2>&1; \
+	{ $(SIGNOFF) run signoff/llc_bank.toml -j $(SIGNOFF_BANK_CORES) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_llc_bank.log 2>&1; \
 		echo $$? > $(BUILD)/signoff_llc_bank.rc; } & \
 	$(MAKE) --no-print-directory BANK_ABSTRACT_FROM=final top-final || status=1; \
-	wait; cat $(BUILD)/signoff_llc_bank.log; \
-	test "$$(cat $(BUILD)/signoff_llc_bank.rc 2>/dev/null)" = 0 || status=1; \
-	$(SIGNOFF) run signoff/llc_slice.toml -j $(NUM_CORES) || status=1; \
 	for target in $(OWN_CHECKS) $(OWN_BAD_CASES); do \
 		$(MAKE) --no-print-directory BANK_ABSTRACT_FROM=final $$target || { echo "$$target failed"; status=1; }; \
 	done; \
+	wait; cat $(BUILD)/signoff_llc_bank.log; \
+	test "$$(cat $(BUILD)/signoff_llc_bank.rc 2>/dev/null)" = 0 || status=1; \
+	$(SIGNOFF) run signoff/llc_slice.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 clean:
