@@ -9,8 +9,10 @@ of the bank partition ``llc_bank`` stand two above and two below the top's
 band, as *Slice specification*, section Floorplan, describes. The slice is
 always on and has one supply domain (``VDD``, ``VSS``).
 
-The design is not signed off. The items that are still open are listed with
-their figures at the end of these notes.
+Release 1.0 is to be the layout of run ``release_1``, built from a clean
+checkout; the release note's draft gives what it signs off. ``llc_bank`` is signed
+off; ``llc_slice`` is not, and its two open items are listed with their
+figures at the end of these notes.
 
 Outline
 -------
@@ -273,34 +275,35 @@ from that arrival.
    * - insertion delay, ``clk`` pin to every register and macro clock pin, flat, SS without derates
      - at most 595 ps
      - 569.8 ps
-     - ``top_route_9``
+     - ``release_1``
    * - insertion delay at FF, the same pins
      -
      - 361.9 ps
-     - ``top_route_9``
+     - ``release_1``
    * - skew over the same pins
      - at most 100 ps
      - 68.0 ps at SS, 42.8 ps at FF
-     - ``top_route_9``
+     - ``release_1``
    * - clock slew at every pin of the tree, both levels
      - at most 60 ps
      - 60.0 ps
-     - ``top_route_9``
+     - ``release_1``
    * - top's registers less the banks' registers, mean arrival without derates
      - none
      - +14.5 ps at SS, +4.6 ps at FF
-     - ``top_route_9``
+     - ``release_1``
    * - partition clock pin to the bank's registers, mean, SS and FF without derates
      - about 300 ps
      - 281.8 ps and 171.5 ps, from the bank's view sessions
-     - ``bank_route_6``
+     - ``release_1``
    * - ``pclk`` insertion delay and skew
      -
      - no record
      -
 
 The flat figures come from the project's own timing check on the routed top
-with the routed bank of run ``bank_route_6``.
+with the routed bank, in run ``release_1``, whose layouts are those of runs
+``top_route_9`` and ``bank_route_6``.
 
 Resets
 ------
@@ -606,31 +609,31 @@ leakage and the rack's idle budget.
    * - aging at SS, setup
      - late cell derate 7% beyond OCV (1.124)
      - flat setup +7.8 ps in ``func`` and ``func_aged``
-     - ``top_route_9``
+     - ``release_1``
    * - hold at FF, fresh and aged
      - ``func`` fresh, ``func_aged`` with a late clock-cell derate 4% beyond OCV (1.092)
      - flat hold +10.9 ps in ``func`` and +6.7 ps in ``func_aged``
-     - ``top_route_9``
+     - ``release_1``
    * - clock slew
      - at most 60 ps
      - 60.0 ps
-     - ``top_route_9``
+     - ``release_1``
    * - data slew
      - at most 100 ps
      - no pin over at SS, TT or FF in any mode, by the sign-off's electrical group
-     - ``top_route_9``
+     - ``release_1``
    * - clock trunk layers
      - M5 and M6 in the partitions, M6 and M7 at the top, from the root to the partition clock pins and every clock gate
      - 0 segments off their layers at either level
-     - ``bank_route_6``, ``top_route_9``
+     - ``release_1``
    * - SLVT share, for the always-on leakage
      - at most 25% of cells
      - 10.9% bank, 15.9% top, 12.8% whole
-     - ``top_route_9``
+     - ``release_1``
    * - idle standard-cell power
      - at most 15% of full load
      - 11.19%
-     - ``bank_route_6`` and ``top_route_9``
+     - ``release_1``
 
 Estimates
 ---------
@@ -736,10 +739,10 @@ and view) and ``NOTES.txt`` on how each view was written. ``LEVEL`` is
      - each chain's ports, clock, length and flip-flop order, for test generation
      - the run named in the release note
 
-No release note exists yet. ``make handoff`` last ran on the layouts of
-runs ``bank_route_6`` and ``top_route_9``, from the databases of commit
-216ae6e's flow, and wrote and checked every view above
-(``runs/top_route_9.rst``); the views are not committed.
+The run named in the release note is ``release_1``: ``make handoff`` ran
+once in it, from a clean checkout of commit 9e16ee3 and the final databases
+that its ``make signoff`` built, and wrote and checked every view above
+(``runs/release_1.rst``); the views are not committed.
 
 The extraction rules hold one process model, and the three SPEF files of a
 level carry the same parasitics. The Liberty views are written one corner
@@ -752,7 +755,7 @@ Open items
 ----------
 
 The items below stand in ``signoff/pending`` with their figures, as of runs
-``bank_route_6`` and ``top_route_9``. Both are faults of the sign-off
+``release_1``. Both are faults of the sign-off
 command, with their reproduction, not of the design; the project's own
 check named in each stands in for it.
 
@@ -764,4 +767,4 @@ check named in each stands in for it.
    * - ``llc_slice:placement:legal``
      - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7, and in the whole runs on top_route_8 and top_route_9); it fails on any fence member on a row line above a gap between runs of rows (here clk_trunk_entry in the north edge fence), and a 27-line DEF with one inverter in such a fence fails the same way, while the same check passes with the fences removed. make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7, top_route_8 and top_route_9)
    * - ``llc_slice:lvs:wells``
-     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6)
+     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, and 7,248 in the release run release_1, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6)
