@@ -160,3 +160,30 @@ signoff-placement-bad:
 	$(call layout_case,legal_overlap,CHECK_ODB=$(LAYOUT_BANK_ODB) CHECK_OVERLAP=1,placement_legal.tcl,1,^placement_legal llc_bank FAIL$$)
 	$(call layout_case,legal_missing,CHECK_ODB=$(LAYOUT_BAD)/missing.odb,placement_legal.tcl,1,FAIL$$)
 	@if [ -s $(LAYOUT_BAD)/unexpected.txt ]; then cat $(LAYOUT_BAD)/unexpected.txt; exit 1; fi
+
+# the placement check's fault on a fence member above a gap between rows, reproduced on a small case and
+# its variants, with the timer that the sign-off command calls (openroad on the path) and with the router;
+# a table of results, and a failure only where a run gives no result line
+REPRODUCE_CASE := $(LAYOUT_CASES)/placement_fence_row_gap
+REPRODUCE_OUT := $(LAYOUT_OUT)/reproduce
+OPEN_TIMER_EXE ?= openroad
+.PHONY: placement-reproduce
+placement-reproduce:
+	rm -rf $(REPRODUCE_OUT) && mkdir -p $(REPRODUCE_OUT)
+	grep -v "^#" $(REPRODUCE_CASE)/fence_gap.def > $(REPRODUCE_OUT)/fence_gap.def
+	sed '/^REGIONS/,/^END REGIONS/d;/^GROUPS/,/^END GROUPS/d' $(REPRODUCE_OUT)/fence_gap.def > $(REPRODUCE_OUT)/no_fence.def
+	awk '/^ROW row_3 /{print; for (k = 4; k < 10; k++) printf "ROW row_%d asap7sc7p5t 0 %d %s DO 200 BY 1 STEP 54 0 ;\n", k, k * 270, (k % 2) ? "FS" : "N"; next} 1' \
+		$(REPRODUCE_OUT)/fence_gap.def > $(REPRODUCE_OUT)/no_gap.def
+	sed 's/PLACED ( 1080 2700 )/PLACED ( 7020 2700 )/' $(REPRODUCE_OUT)/no_gap.def > $(REPRODUCE_OUT)/outside_fence.def
+	@cd $(REPRODUCE_OUT) && missing=0; \
+	for case in fence_gap no_fence no_gap outside_fence; do \
+		for tool in $(OPEN_TIMER_EXE) $(OPENROAD_EXE); do \
+			log=$${case}_$$(basename $$tool).log; \
+			PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CASE_DEF=$$case.def timeout 300 \
+				$$tool -no_splash -no_init -threads 1 -exit $(REPRODUCE_CASE)/check_placement.tcl > $$log 2>&1; \
+			status=$$?; result=$$(grep "^RESULT" $$log); \
+			if [ -z "$$result" ]; then result="no result (exit $$status)"; missing=1; fi; \
+			printf "%-14s %-8s %s\n" $$case $$(basename $$tool) "$$result" | tee -a table.txt; \
+		done; \
+	done; \
+	exit $$missing
