@@ -46,7 +46,7 @@ What stays open
      - cause, and what stands in
    * - ``llc_slice:placement:legal``
      - none: the check stops before it reports
-     - The command's placement check stops with an out-of-range error on any fence member on a row line above a gap between runs of rows; the top's north edge fence holds such a cell, and a 27-line DEF with one inverter in such a fence stops it the same way. ``make signoff-placement`` runs the router's own placement check, fence membership included, and finds no fault at either level.
+     - The command's placement check stops with an out-of-range error on any fence member on a row line above a gap between runs of rows; the top's north edge fence holds such a cell, and the test case ``tests/cases/placement_fence_row_gap``, one inverter in such a fence, stops it the same way, while it passes with the fence removed or the gap filled (``make placement-reproduce``, run ``placement_reproduce``). ``make signoff-placement`` runs the router's own placement check, fence membership included, and finds no fault at either level.
    * - ``llc_slice:lvs:wells``
      - 7,248 of the banks' 7,540 n-wells listed as untapped
      - The command counts as taps only the tap master that the top places, while each bank uses its own (9,055 in each bank). In the merged GDS every n-well of each bank holds a tap as in the bank's own GDS, and the bank's own release run finds every n-well tapped. One tap master for both levels should avoid the fault if that reading is right; that needs a new top floorplan and layout run and has not been tried.
