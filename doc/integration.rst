@@ -9,8 +9,8 @@ of the bank partition ``llc_bank`` stand two above and two below the top's
 band, as *Slice specification*, section Floorplan, describes. The slice is
 always on and has one supply domain (``VDD``, ``VSS``).
 
-Release 1.0 is to be the layout of run ``release_1``, built from a clean
-checkout; the release note's draft gives what it signs off. ``llc_bank`` is signed
+Release 1.0 is the layout of run ``release_1``, built from a clean
+checkout; the release note gives what it signs off. ``llc_bank`` is signed
 off; ``llc_slice`` is not, and its two open items are listed with their
 figures at the end of these notes.
 
@@ -652,16 +652,16 @@ estimate.
      - as reported
      - the macros' typical views with the derates above
    * - top's setup and hold in every mode and corner, by the sign-off command
-     - slack 72 of 72 items (``top_route_9``)
+     - slack 72 of 72 items, setup +32.7 ps and hold +9.4 ps (``release_1``)
      - the bank's abstract and the macros' typical views
    * - top's setup in the flow's final report
-     - +29.4 ps (``top_route_9``)
+     - +29.4 ps (``release_1``)
      - the bank's abstract and the macros' typical views
    * - flat setup and hold across both levels
-     - +7.8 ps and +6.7 ps (``top_route_9``)
+     - +7.8 ps and +6.7 ps (``release_1``)
      - the macros' typical views, with both levels' netlists and extracted parasitics
    * - static drop of the top
-     - 0.92% and 1.24% by the sign-off command with the banks' power, 1.22% and 1.55% by the own check (``top_route_9``)
+     - 0.92% and 1.24% by the sign-off command with the banks' power, 1.22% and 1.55% by the own check (``release_1``)
      - the bank's abstract, the stated macro powers and the macros' clock-pin power from their typical views
    * - macro power and the idle share
      - 60.681 mW load, 23.263 mW idle, 10.54%
@@ -754,7 +754,7 @@ the level uses over its whole outline.
 Open items
 ----------
 
-The items below stand in ``signoff/pending`` with their figures, as of runs
+The items below stand in ``signoff/pending`` with their figures, as of run
 ``release_1``. Both are faults of the sign-off
 command, with their reproduction, not of the design; the project's own
 check named in each stands in for it.
@@ -765,6 +765,6 @@ check named in each stands in for it.
    * - item
      - figure and cause
    * - ``llc_slice:placement:legal``
-     - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7, and in the whole runs on top_route_8 and top_route_9); it fails on any fence member on a row line above a gap between runs of rows (here clk_trunk_entry in the north edge fence), and the test case tests/cases/placement_fence_row_gap, one inverter in a fence on the first row above a gap, stops the timer that the sign-off command calls with the same error, while the case passes with the fence removed or the gap filled and the router's check passes it (make placement-reproduce, run placement_reproduce). make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7, top_route_8 and top_route_9)
+     - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7, in the whole runs on top_route_8 and top_route_9, and in the release run release_1); it fails on any fence member on a row line above a gap between runs of rows (here clk_trunk_entry in the north edge fence), and the test case tests/cases/placement_fence_row_gap, one inverter in a fence on the first row above a gap, stops the timer that the sign-off command calls with the same error, while the case passes with the fence removed or the gap filled and the router's check passes it (make placement-reproduce, run placement_reproduce). make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7, top_route_8, top_route_9 and release_1)
    * - ``llc_slice:lvs:wells``
-     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, and 7,248 in the release run release_1, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6)
+     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, and 7,248 in the release run release_1, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6); a probe top that places the banks' tap master (run tap_probe, not closed) passes the lvs group 7 of 7 with 0 n-wells untapped, so the fault can be avoided by a top layout with that master, which release 1.0 does not have

@@ -1,10 +1,7 @@
 Release 1.0
 ===========
 
-This note is a draft: release 1.0 is not declared yet, since the top's run
-against the release bars had not ended when it was stopped. It is to be
-declared once that run has ended on the same build, and is to be the
-layout of run ``release_1``: one
+Release 1.0 is the layout of run ``release_1``: one
 ``make signoff SIGNOFF_FLAGS=--release`` and one ``make handoff`` from a
 clean checkout of commit 9e16ee3 with an empty build folder, on
 2026-12-25. Every view that chip integration takes was written by that
@@ -12,7 +9,9 @@ clean checkout of commit 9e16ee3 with an empty build folder, on
 ``runs/release_1.rst``. Both levels came out as in the runs that closed
 them, ``bank_route_6`` and ``top_route_9``: the same databases, DEF,
 netlists and parasitics byte for byte, and GDS that differ in their date
-records alone.
+records alone. The top's run against the release bars was stopped once
+before it ended and then ran whole on the same build, with nothing built
+again; the record gives both.
 
 What is signed off
 ------------------
@@ -27,13 +26,17 @@ What is signed off
      - SIGNOFF PASS: every group passed, the timer's audit and the record included
      - all pass
    * - ``llc_slice``, the top with the four banks merged in
-     - no verdict: the run was stopped before it ended; every group that had ended passed but the two pending items
+     - SIGNOFF FAIL: 28 groups passed, ``placement`` and ``lvs`` failed on the two pending items only
      - all pass
 
 ``llc_bank`` is signed off. ``llc_slice`` is not: the release bars allow
 no open item, and two items of the top stay open. Both are faults of the
 sign-off command at version 1.6d, not of the design, and the project's own
-check named in each row stands in for it.
+check named in each row stands in for it. Every other group of the top
+passed against the release bars: slack 72 of 72 (setup +32.7 ps, hold
++9.4 ps on the bank's views), electrical at SS, TT and FF, ir (0.92% on
+``VDD``, 1.24% on ``VSS``), drc (no judged marker), the timer's audit,
+equivalence, gate simulation, mutants, levels and record.
 
 What stays open
 ---------------
@@ -49,11 +52,17 @@ What stays open
      - The command's placement check stops with an out-of-range error on any fence member on a row line above a gap between runs of rows; the top's north edge fence holds such a cell, and the test case ``tests/cases/placement_fence_row_gap``, one inverter in such a fence, stops it the same way, while it passes with the fence removed or the gap filled (``make placement-reproduce``, run ``placement_reproduce``). ``make signoff-placement`` runs the router's own placement check, fence membership included, and finds no fault at either level.
    * - ``llc_slice:lvs:wells``
      - 7,248 of the banks' 7,540 n-wells listed as untapped
-     - The command counts as taps only the tap master that the top places, while each bank uses its own (9,055 in each bank). In the merged GDS every n-well of each bank holds a tap as in the bank's own GDS, and the bank's own release run finds every n-well tapped. One tap master for both levels should avoid the fault if that reading is right; that needs a new top floorplan and layout run and has not been tried.
+     - The command counts as taps only the tap master that the top places, while each bank uses its own (9,055 in each bank). In the merged GDS every n-well of each bank holds a tap as in the bank's own GDS, and the bank's own release run finds every n-well tapped. A probe top that places the banks' tap master (run ``tap_probe``, not a closed layout) passes the lvs group with no n-well untapped, which bears that reading out. Taking that master at the top needs a layout run and closure of its own, which release 1.0 does not include.
 
 The margins that are left are thin: flat setup +7.8 ps at SS and the
 worst clock slew at 60.0 ps, on the limit. Any later change of the layout
-needs the flat timing check again.
+needs the flat timing check again. The top's post-route ECO stage stops
+with an error when a pin of the clock trunk is over the slew limit, since
+it takes the input pin of a dont-touch trunk buffer off its net to route
+the net again; the probe layout
+met this and the release layout did not. The top-level mutant check passed
+with six survivors (4, 8, 22, 91, 95 and 101), which no bench case catches
+yet.
 
 Figures that rest on the bank's abstract or on the SRAM macros' typical
 timing views are estimates; *Integration notes*, section Estimates, lists
@@ -95,6 +104,18 @@ Figures of the release run
    * - static IR drop of the top, own check
      - at most 2%
      - 1.22% on ``VDD``, 1.55% on ``VSS``
+   * - static IR drop of the top, the sign-off's ir group
+     - at most 2%
+     - 0.92% on ``VDD``, 1.24% on ``VSS``
+   * - setup and hold of the top on the bank's views, the sign-off's slack group
+     - not negative
+     - +32.7 ps and +9.4 ps, 72 of 72 items
+   * - slew and load at every pin of the top
+     - at most 100 ps
+     - no pin over at SS, TT or FF; worst slew 99.3 ps at SS
+   * - DRC of the merged top
+     - no judged marker
+     - none; 346,696 markers in the 16 rules that the command counts as stock
 
 Views
 -----

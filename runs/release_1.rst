@@ -7,7 +7,10 @@ build folder, and in it ``make signoff SIGNOFF_FLAGS=--release`` and then
 of an earlier build was read. The bank's and the top's flows ran at the
 make include's default of four threads, the bank's sign-off at ``-j 8``
 beside the top's flow and the own checks, and the top's sign-off at
-``-j 12`` after them.
+``-j 12`` after them. The top's sign-off was stopped at the end of that session
+before it ended, and ran whole again as a command of its own in the same
+clone and build folder in the next session, with nothing built again (section Sign-off,
+release bars).
 
 Layouts
 -------
@@ -139,52 +142,85 @@ bank's report, began at 12,664 s. A run at more cores might start all four
 audits at once; that was not tried.
 
 ``llc_slice`` began its whole run against the release bars at ``-j 12``
-once the bank's report was written, and had not ended when the session's
-time for runs ran out, so it was stopped and gave no verdict. Of the
-groups that had ended by then, 24 passed, and the only ones that did not
-were ``placement`` and ``lvs``, on the two pending items of the command's
-faults (``lvs`` lists 7,248 n-wells, as on ``top_route_9``)::
+once the bank's report was written. That first start had not ended when
+the session's time for runs ran out, at about 6,900 s with ``drc`` on 449
+of its 673 windows, and was stopped without a verdict. In the next session,
+on 2026-12-25 from 14:41, the same command ran whole again in the same
+clone and build folder, with nothing built again. The clone had been
+brought to commit dc56f0e, whose changes from 9e16ee3 are documents, run
+records and the pending list's text; the configuration, the constraints
+and every input that the command reads from the build folder are those of
+the first start. It ran at ``-j 12`` with nothing else on the machine for
+its first 20 minutes and beside a three-thread probe layout (``tap_probe``)
+afterwards, in 2 h 6 min, and peaked at 26.5 GB. Its log, without the
+notes::
 
     PASS  lock         2 of 2 items passed, 0 s
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
     PASS  size         2 of 2 items passed, 66 s
     N/A   antenna      the kit has no antenna rules
-    PASS  structure    7 of 7 items passed, 149 s
-    PASS  bench        16 of 16 items passed, 166 s
-    PASS  design       14 of 14 items passed, 169 s
-    PASS  coverage     3 of 3 items passed, 310 s
-    ERROR placement    3 of 4 items passed, 375 s
-    PASS  grid         7 of 7 items passed, 400 s
-    PASS  equiv        6 of 6 items passed, 448 s
-    PASS  crossings    10 of 10 items passed, 626 s
-    PASS  gatesim      24 of 24 items passed, 991 s
-    PASS  mutants      2 of 2 items passed, 1804 s
-    PASS  macros       15 of 15 items passed, 2003 s
-    PASS  parasitics   3 of 3 items passed, 2035 s
-    PASS  electrical   25 of 25 items passed, 2039 s
-    PASS  rtl          7 of 7 items passed, 2051 s
-    PASS  slack        72 of 72 items passed, 2085 s
-    PASS  corners      17 of 17 items passed, 2127 s
-    PASS  power        4 of 4 items passed, 2302 s
-    FAIL  lvs          6 of 7 items passed, 3079 s
-    PASS  ir           2 of 2 items passed, 5395 s
-    PASS  exceptions   3 of 3 items passed, 5972 s
-    PASS  clocks       32 of 32 items passed, 5977 s
-    PASS  constrained  33 of 33 items passed, 5978 s
-    PASS  sdc          43 of 43 items passed, 5987 s
-    PASS  routing      6 of 6 items passed, 6603 s
+    PASS  bench        16 of 16 items passed, 138 s
+    PASS  structure    7 of 7 items passed, 167 s
+    PASS  design       14 of 14 items passed, 168 s
+    ERROR placement    3 of 4 items passed, 222 s
+    PASS  coverage     3 of 3 items passed, 319 s
+    PASS  grid         7 of 7 items passed, 346 s
+    PASS  equiv        6 of 6 items passed, 443 s
+    PASS  crossings    10 of 10 items passed, 602 s
+    PASS  gatesim      24 of 24 items passed, 1005 s
+    PASS  macros       15 of 15 items passed, 1639 s
+    PASS  mutants      2 of 2 items passed, 1830 s
+    PASS  power        4 of 4 items passed, 1898 s
+    PASS  rtl          7 of 7 items passed, 1980 s
+    PASS  parasitics   3 of 3 items passed, 2003 s
+    PASS  electrical   25 of 25 items passed, 2030 s
+    PASS  slack        72 of 72 items passed, 2083 s
+    PASS  corners      17 of 17 items passed, 2113 s
+    FAIL  lvs          6 of 7 items passed, 3068 s
+    PASS  ir           2 of 2 items passed, 5266 s
+    PASS  exceptions   3 of 3 items passed, 5996 s
+    PASS  clocks       32 of 32 items passed, 5999 s
+    PASS  constrained  33 of 33 items passed, 6000 s
+    PASS  sdc          43 of 43 items passed, 6006 s
+    PASS  routing      6 of 6 items passed, 6332 s
+    PASS  drc          3 of 3 items passed, 7542 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF FAIL llc_slice (not signed off): 28 passed; failed: placement, lvs; not applicable: frozen, antenna, rebuilt, faults
 
-The placement item stopped with the same error as before
-(``vector::_M_range_check: __n (which is 2179) >= this->size() (which is
-654)`` in its log), and the lvs item listed the same 7,248 n-wells. Under
-the release bars both stand as misses marked open with their pending rows.
-The groups that had not ended, ``drc`` (its deck had run on about 449 of its
-673 windows, each taking about 120 s where ``top_route_9``'s took 86 s)
-and ``levels``, ``goals`` and ``record``, which the command judges at the
-end, have no result from this run; on the same layout they passed in the
-whole run of ``top_route_9``. The run was stopped at about 6,900 s, so
-that the session's work could land within its time.
+The two misses are the two pending items, as in every whole run of the top
+before: the placement item stopped with ``vector::_M_range_check: __n
+(which is 2179) >= this->size() (which is 654)`` in its log, and the lvs
+item listed 7,248 n-wells of the banks as reaching no tap. The release
+bars allow no open item, so each is a failure here, not an open row. Every
+other group passed, among them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - figure
+   * - ``slack``
+     - setup +32.7 ps (``mem_fill_data[517]`` to ``u_fill_steer.bank_fill_pid[0]``), hold +9.4 ps, 72 of 72 items over the four modes and three corners
+   * - ``electrical``
+     - no pin over the slew or capacitance limit at SS, TT or FF; worst slew 99.3 ps at SS
+   * - ``ir``
+     - 0.92% on ``VDD`` and 1.24% on ``VSS``, at the shadow-tag counter macro, with each bank's power from its own run
+   * - ``drc``
+     - 258 rules on 673 windows; 346,696 markers, all in the 16 rules that the command counts as stock and does not judge
+   * - ``levels``
+     - the bank's report says PASS
+   * - ``record``
+     - 21 of 21 figures within 2% of ``runs/signoff.csv``
+
+The mutant group passed with six survivors in its notes (4, 8, 22, 91, 95
+and 101), which no bench case catches yet. The ``rtl`` group rests
+1,823 of its 71,826 compare points on 20,000 random cycles, as its note
+says, and ``equiv`` and ``rtl`` compare with ``scan_en`` and
+``scan_mode`` at 0 only.
 
 Hand-off views
 --------------

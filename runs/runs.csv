@@ -43,4 +43,4 @@ top_route_7,2026-12-24,llc_slice,route,60.3,0.0,4.9,0,0,148631,277709,far statio
 top_route_8,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277748,grid for the sign-off's block loading (R27) and the post-route ECO stage; flat setup +8.1 ps; own drop 1.22/1.55%; sign-off slack 72 of 72; electrical 18 pins over at SS with no scan enable among them
 top_route_9,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277751,ECO stage gives the pins left over the slew limit stronger drivers and a length bound on three long nets; no pin over the slew limit; flat setup +7.8 ps; own checks all pass
 release_1,2026-12-25,llc_bank,route,23.9,0.0,6.8,0,0,65276,36691,clean run for release 1.0 from an empty build folder; the layout of bank_route_6 byte for byte; sign-off against the release bars SIGNOFF PASS
-release_1,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277751,clean run for release 1.0; the layout of top_route_9 byte for byte; own checks all pass; sign-off against the release bars stopped before it ended
+release_1,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277751,clean run for release 1.0; the layout of top_route_9 byte for byte; own checks all pass; sign-off against the release bars SIGNOFF FAIL with 28 groups passed and only the two pending items failing (placement and lvs)
