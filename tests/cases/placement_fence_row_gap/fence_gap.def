@@ -1,8 +1,9 @@
 # A small layout that stops the open timer's check_placement with
 # vector::_M_range_check: one inverter, a member of a fence, on the first row
 # above a gap between two runs of rows. make placement-reproduce also derives
-# three variants from this file: the fence removed, the gap filled with rows,
-# and the gap filled with the inverter moved out of its fence (a real fault).
+# variants from this file: the fence removed, the gap filled with rows, the gap
+# cut to three rows, the gap's lines filled with rows beside it, and the gap
+# filled with the inverter moved out of its fence (a real fault).
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
