@@ -175,8 +175,12 @@ placement-reproduce:
 	awk '/^ROW row_3 /{print; for (k = 4; k < 10; k++) printf "ROW row_%d asap7sc7p5t 0 %d %s DO 200 BY 1 STEP 54 0 ;\n", k, k * 270, (k % 2) ? "FS" : "N"; next} 1' \
 		$(REPRODUCE_OUT)/fence_gap.def > $(REPRODUCE_OUT)/no_gap.def
 	sed 's/PLACED ( 1080 2700 )/PLACED ( 7020 2700 )/' $(REPRODUCE_OUT)/no_gap.def > $(REPRODUCE_OUT)/outside_fence.def
+	awk '/^ROW row_3 /{print; for (k = 4; k < 10; k++) if (k < 6 || k > 8) printf "ROW row_%d asap7sc7p5t 0 %d %s DO 200 BY 1 STEP 54 0 ;\n", k, k * 270, (k % 2) ? "FS" : "N"; next} 1' \
+		$(REPRODUCE_OUT)/fence_gap.def > $(REPRODUCE_OUT)/short_gap.def
+	awk '/^ROW row_3 /{print; for (k = 4; k < 10; k++) printf "ROW row_%d asap7sc7p5t 5400 %d %s DO 100 BY 1 STEP 54 0 ;\n", k, k * 270, (k % 2) ? "FS" : "N"; next} 1' \
+		$(REPRODUCE_OUT)/fence_gap.def > $(REPRODUCE_OUT)/gap_elsewhere.def
 	@cd $(REPRODUCE_OUT) && missing=0; \
-	for case in fence_gap no_fence no_gap outside_fence; do \
+	for case in fence_gap no_fence no_gap short_gap gap_elsewhere outside_fence; do \
 		for tool in $(OPEN_TIMER_EXE) $(OPENROAD_EXE); do \
 			log=$${case}_$$(basename $$tool).log; \
 			PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CASE_DEF=$$case.def timeout 300 \
