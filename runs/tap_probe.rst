@@ -62,3 +62,23 @@ master avoids the fault. The release layout keeps the top's own tap master;
 taking the banks' at the top needs a closure run of its own (the placement
 and the ECO weakness above) and a new clean run, which did not fit in this
 session.
+
+Rows along the channel
+----------------------
+
+A second probe in the same scratch clone tried the design-side way round
+the pending item ``llc_slice:placement:legal``, which the run record
+``placement_reproduce`` traces to whole row lines of the die without a row
+below a fence member. The top's tap stage drew channel rows on every line
+from the die's south edge to its north edge outside the band (1,664 rows,
+each with a tap at both ends), and kept cells out of the 1,520 rows outside
+the edge and station zones, first with six hard placement blockages and
+then, since the global placement put 173 cells over those blockages, with
+24,320 fixed spacer cells (DECAPx10 and FILLER). Both forms failed the
+detailed placement after global placement with ``Detailed placement
+failed, 90 sites short``. The detailed placer's core area grew from
+99,559 um2 to 333,452 um2 with the new rows, since the rows' outline now
+covers the banks, and its utilization from 49.9% to 85.1%. The cause of
+the 90 missing sites was not found in the time left, and the probe was
+stopped there. No layout of this form reached the sign-off's placement
+item.
