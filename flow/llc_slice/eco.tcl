@@ -335,6 +335,12 @@ proc eco_strengthen {pins} {
     if {[dict exists $drivers [$inst getName]]} {
       continue
     }
+
+    # the partition trunk's buffers are dont-touch, and their slews are the clock checks' to judge
+    if {[$inst isDoNotTouch] || [[$iterm getInst] isDoNotTouch]} {
+      lappend left "$pin (a dont-touch cell)"
+      continue
+    }
     if {![regexp {^BUFx(\d+)f?_ASAP7_75t_([A-Z]+)$} $master -> size vt]} {
       lappend left "$pin ($master)"
     } elseif {$size < 12} {
