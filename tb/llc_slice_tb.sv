@@ -2363,7 +2363,7 @@ module llc_slice_tb;
       int unsigned next_low;
       int unsigned next_high;
 
-      watchdog_limit = 80000;
+      watchdog_limit = 130000;
       latency_min = 20;
       latency_max = 50;
       request_rate = 100;
@@ -2407,6 +2407,44 @@ module llc_slice_tb;
       run_patterns(patterns, next_low + 8192 - 400);
       wait_interval_end(2, end_low, end_high);
       check_allocation(end_low, end_high, "one ID with an empty mask", 1, next_low, next_high);
+
+      // rst_n cuts an interval that holds counts of every ID
+      patterns.delete();
+      for (int i = 0; i < 16; i++)
+        patterns.push_back(pattern(i, 15 - i, 2, 2, 0, 1, 0));
+      while (cycle < next_high + 4096 + 16)
+        @(posedge clk);
+      run_patterns(patterns, next_low + 8192 - 400);
+      first_access_pid = 7;
+      fork
+        clk_reset_with_access(RESET_NS);
+        begin
+          @(negedge rst_n);
+          start_interval_counts();
+        end
+      join
+
+      // IDs 1, 5, 9 and 13 share a sampled set and a row address in their own shadow macros
+      patterns.delete();
+      for (int i = 1; i < 16; i += 4)
+        patterns.push_back(pattern(i, 6, 2, 2, 0, 1, 0));
+      patterns.push_back(pattern(2, 9, 3, 2, 0, 2, 0));
+      patterns.push_back(pattern(7, 12, 1, 3, 0, 2, 0));
+      fork
+        run_patterns(patterns, sweep_end_cycle + 7800);
+        for (int pid = 0; pid < 16; pid++)
+          for (int which = STAT_HITS; which <= STAT_FILLS; which++) begin
+            longint unsigned value;
+            read_stat(pid, which, value);
+            if (value != 0)
+              check_fail($sformatf("statistic %0d of ID %0d reads %0d after rst_n", which, pid, value));
+          end
+      join
+      if (cycle > sweep_end_cycle + 8192 - 100)
+        check_fail($sformatf("the statistics after rst_n were read until %0d cycles after the sweep", cycle - sweep_end_cycle));
+      wait_interval_end(7, end_low, end_high);
+      check_first_end(end_low, end_high);
+      check_allocation(end_low, end_high, "first interval after rst_n", 1, next_low, next_high);
     endtask
 
     // tag errors
