@@ -56,13 +56,18 @@ What stays open
 
 The margins that are left are thin: flat setup +7.8 ps at SS and the
 worst clock slew at 60.0 ps, on the limit. Any later change of the layout
-needs the flat timing check again. The top's post-route ECO stage stops
-with an error when a pin of the clock trunk is over the slew limit, since
-it takes the input pin of a dont-touch trunk buffer off its net to route
-the net again; the probe layout
-met this and the release layout did not. The top-level mutant check passed
-with six survivors (4, 8, 22, 91, 95 and 101), which no bench case catches
-yet.
+needs the flat timing check again.
+
+The post-route ECO stage of release 1.0 stops with an error when a pin of
+the clock trunk is over the slew limit, because it takes the input pin of
+a dont-touch trunk buffer off its net to route the net again. A probe
+layout met this, and the release layout did not. The stage was mended
+after the release, and on the release layout the mended stage writes the
+same database.
+
+The top-level mutant check passed with six survivors. A bench case added
+after the release catches three of them, and the other three cannot be
+seen at the ports (*Function 4: the top's surviving mutants*).
 
 Figures that rest on the bank's abstract or on the SRAM macros' typical
 timing views are estimates; *Integration notes*, section Estimates, lists

@@ -217,7 +217,8 @@ other group passed, among them:
      - 21 of 21 figures within 2% of ``runs/signoff.csv``
 
 The mutant group passed with six survivors in its notes (4, 8, 22, 91, 95
-and 101), which no bench case catches yet. The ``rtl`` group rests
+and 101). A bench case added later catches 4, 91 and 95, and 8, 22 and
+101 cannot be seen at the ports (``runs/function_4.rst``). The ``rtl`` group rests
 1,823 of its 71,826 compare points on 20,000 random cycles, as its note
 says, and ``equiv`` and ``rtl`` compare with ``scan_en`` and
 ``scan_mode`` at 0 only.

@@ -82,3 +82,18 @@ covers the banks, and its utilization from 49.9% to 85.1%. The cause of
 the 90 missing sites was not found in the time left, and the probe was
 stopped there. No layout of this form reached the sign-off's placement
 item.
+
+The ECO stage mended
+--------------------
+
+The stage's driver strengthening now leaves a pin on a dont-touch cell
+where it is and lists it, since the partition trunk's buffers are
+dont-touch and their slews are judged by the clock checks (commit
+7625d4e). The stage was run again with that change on a copy of the
+release run's routed database after fill, at four threads. It wrote the
+same database byte for byte (SHA-1 of ``5_route.odb`` beginning
+026c66733284957c, as in ``release_1``) and the same summary lines, since
+neither strengthening round of the release layout met a dont-touch cell
+(``0 pins left as they are`` in both). The probe layout's database that
+stopped the stage was not kept, so the new branch has not run on a layout
+that has such a pin.
