@@ -44,3 +44,4 @@ top_route_8,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277748,grid for t
 top_route_9,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277751,ECO stage gives the pins left over the slew limit stronger drivers and a length bound on three long nets; no pin over the slew limit; flat setup +7.8 ps; own checks all pass
 release_1,2026-12-25,llc_bank,route,23.9,0.0,6.8,0,0,65276,36691,clean run for release 1.0 from an empty build folder; the layout of bank_route_6 byte for byte; sign-off against the release bars SIGNOFF PASS
 release_1,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277751,clean run for release 1.0; the layout of top_route_9 byte for byte; own checks all pass; sign-off against the release bars SIGNOFF FAIL with 28 groups passed and only the two pending items failing (placement and lvs)
+tap_probe,2026-12-25,llc_slice,route,-194.6,not read,not read,not read,0,not read,not read,probe with the banks' tap master at the top (three threads); not closed; setup at global route; the sign-off's lvs group 7 of 7; the ECO stage stopped on a dont-touch trunk buffer
