@@ -49,7 +49,7 @@ What stays open
      - cause, and what stands in
    * - ``llc_slice:placement:legal``
      - none: the check stops before it reports
-     - The command's placement check stops with an out-of-range error on any fence member on a row line above a gap between runs of rows; the top's north edge fence holds such a cell, and the test case ``tests/cases/placement_fence_row_gap``, one inverter in such a fence, stops it the same way, while it passes with the fence removed or the gap filled (``make placement-reproduce``, run ``placement_reproduce``). ``make signoff-placement`` runs the router's own placement check, fence membership included, and finds no fault at either level.
+     - The command's placement check stops with an out-of-range error on a fence member that stands high above row lines of the die that hold no row at all. The top's north edge fence holds such a cell, since the top's channels carry rows only at their ends and stations. The test case ``tests/cases/placement_fence_row_gap``, one inverter in a fence above six empty lines, stops it the same way and passes with the fence removed, with the gap filled or cut to three lines, or with rows beside the fence on the gap's lines (``make placement-reproduce``, run ``placement_reproduce``). ``make signoff-placement`` runs the router's own placement check, fence membership included, and finds no fault at either level.
    * - ``llc_slice:lvs:wells``
      - 7,248 of the banks' 7,540 n-wells listed as untapped
      - The command counts as taps only the tap master that the top places, while each bank uses its own (9,055 in each bank). In the merged GDS every n-well of each bank holds a tap as in the bank's own GDS, and the bank's own release run finds every n-well tapped. A probe top that places the banks' tap master (run ``tap_probe``, not a closed layout) passes the lvs group with no n-well untapped, which bears that reading out. Taking that master at the top needs a layout run and closure of its own, which release 1.0 does not include.
