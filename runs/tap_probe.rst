@@ -78,9 +78,12 @@ then, since the global placement put 173 cells over those blockages, with
 detailed placement after global placement with ``Detailed placement
 failed, 90 sites short``. The detailed placer's core area grew from
 99,559 um2 to 333,452 um2 with the new rows, since the rows' outline now
-covers the banks, and its utilization from 49.9% to 85.1%. The cause of
-the 90 missing sites was not found in the time left, and the probe was
-stopped there. No layout of this form reached the sign-off's placement
+covers the banks, and its utilization from 49.9% to 85.1%. After global
+placement and repair, 144 cells of no fence lay over the spacer rows of
+the channel, and 823 fence members in their zones. A detailed placement of
+that database with a displacement bound of 400 um failed with the same 90
+sites, so the bound is not the cause. The cause of the 90 missing sites
+was not found in the time left, and the probe was stopped there. No layout of this form reached the sign-off's placement
 item.
 
 The ECO stage mended
