@@ -51,10 +51,12 @@ module llc_ingress (
   reg [3:0]   banks_ready;
   reg         swept;
   reg         init_complete;
+  reg         header_err_skid;
   reg         mask_changed;
   reg [255:0] masks;
 
-  // the ports open only after every bank and the shadow tags have been swept
+  // the ports open only after every bank and the shadow tags have been swept and the configuration has
+  // been sent again
   always @(posedge clk) begin
     if (!rst_n) begin
       banks_ready <= 4'd0;
@@ -121,26 +123,46 @@ module llc_ingress (
   wire transfer_done = |(bank_req_valid & bank_req_ready);
   wire transfer_free = ~transfer_busy | transfer_done;
 
+  // A header that waits in the skid register behind an older request is checked there, so that the
+  // stop follows the bad header's arrival and not the older request's progress.
+  wire skid_double;
+
+  llc_secded_dec #(
+    .K(72),
+    .R(8)
+  ) u_skid_check (
+    .data      (head_skid[71:0]),
+    .check     (head_skid[79:72]),
+    .corrected (),
+    .single    (),
+    .double    (skid_double)
+  );
+
   // request advance
   wire head_good = head_valid & ~header_double;
   wire head_bad = head_valid & header_double;
+  wire skid_bad = head_skid_valid & skid_double;
   wire to_bank = head_good & ~is_reject & (~is_write | beat_valid) & transfer_free;
   wire to_reject = head_good & is_reject & ~reject_valid;
   wire head_open = ~head_valid | to_bank | to_reject;
   wire head_load = head_open & (head_skid_valid | request_fire);
   wire head_skid_load = request_fire & ~head_open;
-  wire stop_next = header_stop | head_bad;
+  wire head_keep = head_good & ~to_bank & ~to_reject;
+  wire bad_found = ~header_stop & (head_bad | skid_bad);
+  wire stop_next = header_stop | head_bad | skid_bad;
 
-  // write beat pairing
+  // write beat pairing; a beat taken once the stop is known is discarded
+  wire beat_take = beat_fire & ~stop_next;
   wire beat_pop = to_bank & is_write;
   wire beat_open = ~beat_valid | beat_pop;
   wire beat_load = beat_open & (beat_skid_valid | beat_fire);
   wire beat_skid_load = beat_fire & ~beat_open;
 
-  wire head_valid_next = ~stop_next & (head_open ? (head_skid_valid | request_fire) : 1'b1);
+  // after the stop an older request in the head register still goes to its bank
+  wire head_valid_next = stop_next ? head_keep : (head_open ? (head_skid_valid | request_fire) : 1'b1);
   wire head_skid_valid_next = ~stop_next & ~head_open & (head_skid_valid | request_fire);
-  wire beat_valid_next = beat_open ? (beat_skid_valid | beat_fire) : 1'b1;
-  wire beat_skid_valid_next = ~beat_open & (beat_skid_valid | beat_fire);
+  wire beat_valid_next = beat_open ? (beat_skid_valid | beat_take) : 1'b1;
+  wire beat_skid_valid_next = ~beat_open & (beat_skid_valid | beat_take);
 
   // control state
   always @(posedge clk) begin
@@ -172,8 +194,13 @@ module llc_ingress (
       reject_event <= to_reject;
       sample_valid <= to_bank;
       header_stop <= stop_next;
-      header_err_valid <= head_bad;
+      header_err_valid <= bad_found;
     end
+  end
+
+  always @(posedge clk) begin
+    if (bad_found)
+      header_err_skid <= ~head_bad;
   end
 
   // header registers
@@ -273,7 +300,7 @@ module llc_ingress (
   assign sample_line = {bank_req_line, transfer_bank};
   assign sample_pid = bank_req_pid;
 
-  // a bad header stays in the head register because nothing loads it after the stop
-  assign header_err_raw = head;
+  // a bad header stays in the register that found it, because nothing loads either after the stop
+  assign header_err_raw = header_err_skid ? head_skid : head;
 
 endmodule
