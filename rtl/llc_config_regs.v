@@ -19,12 +19,14 @@ module llc_config_regs (
   output reg  [8:0]   inject_bit_b,
   output wire         injection_armed,
   output reg          mask_update,
-  output wire [255:0] way_mask
+  output wire [255:0] way_mask,
+  output reg          config_loaded
 );
 
   localparam CTRL_INDEX     = 5'd16;
   localparam INTERVAL_INDEX = 5'd17;
   localparam INJECT_INDEX   = 5'd18;
+  localparam LAST_INDEX     = 5'd15;
 
   genvar g;
 
@@ -53,6 +55,17 @@ module llc_config_regs (
       if (message_index == INTERVAL_INDEX) begin
         interval <= message_data;
       end
+    end
+  end
+
+  // The resend after a reset sends CTRL, INTERVAL and INJECT first and WAYMASK[15] last, so the
+  // arrival of WAYMASK[15] after rst_n means that the whole configuration has crossed. The ports stay
+  // closed until then, so that no request is looked up under the reset values.
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      config_loaded <= 1'b0;
+    end else if (message_valid && message_index == LAST_INDEX) begin
+      config_loaded <= 1'b1;
     end
   end
 

@@ -63,6 +63,7 @@ module llc_partition_ctrl (
   wire        preset_seen_in_clk_n;
   wire        link_pclk_rst_n;
   wire        link_clk_rst_n;
+  wire        config_loaded;
 
   wire        send;
   wire [4:0]  send_index;
@@ -254,7 +255,8 @@ module llc_partition_ctrl (
     .inject_bit_b    (inject_bit_b),
     .injection_armed (injection_armed),
     .mask_update     (mask_update),
-    .way_mask        (way_mask)
+    .way_mask        (way_mask),
+    .config_loaded   (config_loaded)
   );
 
   // shadow tags and hit-position counters
@@ -315,11 +317,12 @@ module llc_partition_ctrl (
     .ring_cost              (ring_cost)
   );
 
-  // interval end: snapshot, estimates, allocation
+  // interval end: snapshot, estimates, allocation; the first interval and the ports wait for the resend
+  // of the configuration after rst_n as well as for the sweep
   llc_estimator u_estimator (
     .clk               (clk),
     .rst_n             (rst_n),
-    .run               (shadow_sweep_done),
+    .run               (shadow_sweep_done & config_loaded),
     .running           (sweep_done),
     .sample_taken      (sample_taken),
     .sample_pid        (sample_taken_pid),
