@@ -252,7 +252,7 @@ Clocks
      - 60 ps
 
 ``clk`` enters on M7 and runs down the north channel to a root at the
-centre of the band. A trunk of seven LVT buffers drives the four partition
+centre of the band. A trunk of nine LVT buffers drives the four partition
 clock pins, and the tree of the top's own registers is delayed until they
 see the clock together with the banks' registers (*Slice specification*,
 section Clocks, resets and scan). ``pclk`` clocks only the APB registers, the

@@ -262,7 +262,7 @@ register and macro clock pin, at the slow corner without derates. Skew is
 the spread of those arrivals at each corner, at most 100 ps.
 
 The partition clock pins are not sinks of the top's tree. They are driven by
-a trunk of eight LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
+a trunk of nine LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
 each of the north channel's two repeater stations, one root buffer for
 each side at the band's middle, one halfway along each side's leg and one
 between each side's two partition pins. The trunk's nets in the band are
