@@ -526,7 +526,7 @@ effect when ``ALLOC_EN`` is cleared.
      - SAMPLES[i]
      - RO
      - 0
-     - [23:0] sampled accesses of ID ``i``
+     - [23:0] sampled accesses of ID ``i`` that the shadow tags took, dropped ones excluded
    * - 0x118 + 32i
      - STALL[i]
      - RO
@@ -551,7 +551,7 @@ effect when ``ALLOC_EN`` is cleared.
      - FILLERR
      - RO
      - 0
-     - [0] valid, [2:1] cause (0 header, 1 not outstanding, 2 partition ID), [8:3] miss ID as received, [31:16] count, saturating
+     - [0] valid, [2:1] cause (0 header, 1 not outstanding, 2 partition ID), [8:3] miss ID as received, corrected where the header code corrects it, [31:16] count, saturating
    * - 0x30C
      - REQERR
      - RO
@@ -574,18 +574,24 @@ effect when ``ALLOC_EN`` is cleared.
      - [0] tag, [1] data, [3:2] bank, [4] double, [13:5] bit A, [22:14] bit B
 
 The statistics registers hold the values of the last completed interval.
-DROPS counts since ``rst_n``.
+A miss is outstanding from the transfer of its READ or READ_NOALLOC on
+``mem_miss`` until a fill with its miss ID and partition ID is passed to its
+bank. DROPS counts since ``rst_n``.
 The logs hold the latest event of their kind and are cleared only by
 ``rst_n``. REQERR records the latest request answered REJECTED, or the
 request header found uncorrectable, whichever came last.
 
 A write to INJECT with bit 0 or 1 set arms one error for the chosen bank.
-The next tag row write of that bank (for bit 0) flips bit A, and with
-``double`` also bit B, of the 45-bit word {check, owner, state, tag} of the
-way that the write updates. The next data write of that bank (for bit 1)
-flips the same bits of the 266-bit word {check, data} of the lower half of
-the line. Bits past the word's width are not flipped. STATUS bit 2 is high
-until the error has been written.
+With both bits set, one tag error and one data error are armed. For bit 0,
+the next tag row write of that bank that updates a way (a hit, an allocation
+or a stored fill) flips bit A, and with ``double`` also bit B, of the 45-bit
+word {check, owner, state, tag} of that way. Lookups that update no way
+leave the error armed. For bit 1, the next data write of that bank flips the
+same bits of the 266-bit word {check, data} of the lower half of the line. A
+bit B equal to bit A flips that bit once. Bits past the word's width are not
+flipped. A later arming of a bank that is still armed replaces its bit
+settings, which its tag and data errors share. STATUS bit 2 is high until
+the error has been written.
 
 Way allocation
 --------------
@@ -682,7 +688,7 @@ given after the fall, and run again from the same edge after the rise.
      - ``pclk`` ends of the handshakes
      - ``pclk``
      - 3
-     - reads of ``clk`` registers answered with zero after edge 2
+     - reads of ``clk`` registers that start after edge 2 answered with zero
    * - ``presetn``
      - APB registers
      - ``pclk``
@@ -713,11 +719,10 @@ aborted and must be made again after the reset.
 
 An APB write made while ``rst_n`` is low takes effect after the sweep. A
 read of a ``clk`` register that starts after edge 2 of ``pclk`` after
-``rst_n`` falls returns zero with no wait, and a read that is still waiting
-at that edge ends with zero. A read that started earlier returns its value
-if the value crossed before the ``clk`` domain entered reset. With
-``scan_mode`` at 1 the synchronizers are bypassed, and every latency in the
-table is two edges shorter.
+``rst_n`` falls returns zero with no wait. A read that started earlier
+returns its value if the value reached the ``pclk`` side by that edge, and
+zero otherwise. With ``scan_mode`` at 1 the synchronizers are bypassed, and
+every latency in the table is two edges shorter.
 
 Test
 ----
