@@ -590,8 +590,10 @@ leave the error armed. For bit 1, the next data write of that bank flips the
 same bits of the 266-bit word {check, data} of the lower half of the line. A
 bit B equal to bit A flips that bit once. Bits past the word's width are not
 flipped. A later arming of a bank that is still armed replaces its bit
-settings, which its tag and data errors share. STATUS bit 2 is high until
-the error has been written.
+settings, which its tag and data errors share. ``rst_n`` disarms every
+error, and the resend after it arms only an INJECT write that had not
+started to cross by edge 2 of ``pclk`` after ``rst_n`` falls. STATUS bit 2
+is high until the error has been written.
 
 Way allocation
 --------------
