@@ -203,7 +203,7 @@ Neighbours
    * - neighbour
      - requirement
    * - mesh stop
-     - is reset with ``rst_n``, pairs write-data beats with WRITE requests in order, and matches responses by transaction ID, since they can return out of order
+     - is reset with ``rst_n``, pairs write-data beats with WRITE requests in order, does not hold a WRITE header back until a later beat is taken, since the slice takes at most two beats ahead of their headers, and matches responses by transaction ID, since they can return out of order
    * - memory-side agent
      - is reset with ``rst_n``, serves the messages for one line in the order it receives them, answers each READ and READ_NOALLOC with one fill carrying its miss ID and partition ID, and sets the fill's poison bit for a line it holds poisoned
    * - APB master

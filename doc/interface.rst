@@ -231,8 +231,10 @@ Request
 A READ returns the line. A WRITE replaces the whole line with one beat of
 ``mesh_wr_data``. WRITE requests and write-data beats are paired in order:
 the ``n``-th WRITE accepted takes the ``n``-th write-data beat. A beat may
-transfer before, with or after its header. A REJECTED request takes no
-write-data beat.
+transfer before, with or after its header. The slice takes at most two
+beats ahead of their WRITE headers, so the mesh stop must not hold a header
+back until a later beat is taken. A REJECTED request takes no write-data
+beat.
 
 A request header with a single-bit error is corrected and served. A request
 header with an uncorrectable error is not served and gets no response. The
