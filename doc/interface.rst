@@ -432,9 +432,9 @@ Stored tags and lines are checked on every read.
    * - error
      - action
    * - single-bit tag error
-     - the corrected row is written back, the request is replayed, the tag error log is written
+     - the corrected row is written back, the request or fill is replayed, the tag error log is written
    * - uncorrectable tag error
-     - the way is written back invalid with a fresh code, the tag error log is written with the set and way, the set is marked as having lost a dirty line, the request is replayed once
+     - the way is written back invalid with a fresh code, the tag error log is written with the set and way, the set is marked as having lost a dirty line, the request or fill is replayed
    * - single-bit data error
      - CORRECTED, the data error log is written
    * - uncorrectable data error on a hit
@@ -444,7 +444,7 @@ Stored tags and lines are checked on every read.
    * - fill with poison set
      - UNCORRECTABLE, the line is stored clean with its poison bit set, and later hits answer UNCORRECTABLE until a WRITE replaces the line. Its eviction sends no message, because memory's copy is already poisoned
    * - MSHR whose way was invalidated by a tag error
-     - its fill answers the requester with GOOD and is not stored
+     - its fill answers the requester with GOOD, or UNCORRECTABLE if the fill is poisoned, and is not stored
 
 Every uncorrectable tag error marks its set, whatever the state read,
 because the state bits share the failed code. A marked set answers every
