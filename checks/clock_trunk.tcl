@@ -47,7 +47,10 @@ set design [$block getName]
 set tech [$block getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set partition_master [expr {[info exists ::env(PARTITION_MASTER)] ? $::env(PARTITION_MASTER) : ""}]
-set other_clocks [expr {[info exists ::env(TRUNK_OTHER_CLOCKS)] ? $::env(TRUNK_OTHER_CLOCKS) : ""}]
+
+# CLOCK_PORT lists every clock port of the level; the first one clocks the partitions
+set clock_ports $::env(CLOCK_PORT)
+set partition_clock [lindex $clock_ports 0]
 
 # trunk layers
 foreach side {bottom top} variable {TRUNK_BOTTOM_LAYER TRUNK_TOP_LAYER} {
@@ -60,7 +63,7 @@ foreach side {bottom top} variable {TRUNK_BOTTOM_LAYER TRUNK_TOP_LAYER} {
 }
 set layers "$::env(TRUNK_BOTTOM_LAYER)-$::env(TRUNK_TOP_LAYER)"
 
-foreach name [concat $::env(CLOCK_PORT) $other_clocks] {
+foreach name $clock_ports {
     set port [$block findBTerm $name]
     if {$port eq "NULL" || [$port getNet] eq "NULL"} {
         fail "no net on the clock port $name"
@@ -100,7 +103,7 @@ proc master_kind {master} {
 
 # walk from a clock port through buffers, inverters and the clock pins of clock gates
 proc clock_walk {start} {
-    global leaf gates partitions children gate_reached
+    global leaf gates partitions children gate_reached partition_clock
     set order {}
     set queue [list $start]
     set seen [dict create]
@@ -128,7 +131,7 @@ proc clock_walk {start} {
                 fail "no timing view for [$master getName] ([$inst getName]) on the clock network"
                 continue
             }
-            if {$kind eq "partition" && [[$sink getMTerm] getName] eq $::env(CLOCK_PORT)} {
+            if {$kind eq "partition" && [[$sink getMTerm] getName] eq $partition_clock} {
                 incr partitions($net)
             } elseif {$kind eq "gate" && $clock_pin || $kind eq "buffer"} {
                 if {$kind eq "gate"} {
@@ -149,20 +152,17 @@ proc clock_walk {start} {
     return $order
 }
 
-# clock gates of the other clocks, which are left out of the count
-foreach name $other_clocks {
-    clock_walk $root($name)
+# the networks of every clock port, each net once
+set order {}
+foreach name $clock_ports {
+    foreach net [clock_walk $root($name)] {
+        if {[lsearch -exact $order $net] < 0} {
+            lappend order $net
+        }
+    }
 }
-array set other_gate [array get gate_reached]
-array unset gate_reached
-array unset leaf
-array unset gates
-array unset partitions
-array unset children
 
-set order [clock_walk $root($::env(CLOCK_PORT))]
-
-# every clock gate of the level that no other clock reaches belongs to clk
+# every clock gate of the level must be reached from one of the clock ports
 set partition_instances 0
 set gates_expected 0
 set gates_reached 0
@@ -173,11 +173,10 @@ foreach inst [$block getInsts] {
         incr partition_instances
     } elseif {$kind eq "gate"} {
         set name [$inst getName]
+        incr gates_expected
         if {[info exists gate_reached($name)]} {
-            incr gates_expected
             incr gates_reached
-        } elseif {![info exists other_gate($name)]} {
-            incr gates_expected
+        } else {
             lappend gates_missing $inst
         }
     }
@@ -216,16 +215,13 @@ foreach net $order {
         }
     }
 }
-puts "clock network: [llength $order] nets from $::env(CLOCK_PORT)"
+puts "clock network: [llength $order] nets from $clock_ports"
 puts "trunk: [llength $trunk] nets, $mixed of them also drive registers or other leaves"
 puts "nets below the trunk: [expr {[llength $order] - [llength $trunk]}]"
-puts "clock gates: $gates_reached reached of $gates_expected on $::env(CLOCK_PORT)"
-if {$other_clocks ne ""} {
-    puts "clock gates left out: [array size other_gate] on $other_clocks"
-}
+puts "clock gates: $gates_reached reached of $gates_expected from $clock_ports"
 puts "partition clock pins: $partitions_reached reached of $partition_instances"
 if {[llength $trunk] == 0} {
-    fail "no trunk net found from $::env(CLOCK_PORT)"
+    fail "no trunk net found from $clock_ports"
 }
 if {$partitions_reached != $partition_instances} {
     fail "$partitions_reached of $partition_instances partition clock pins reached by the trunk"
@@ -240,7 +236,7 @@ foreach inst $gates_missing {
     puts "clock gate not reached: [$inst getName] ([[$inst getMaster] getName], $where)"
 }
 if {$gates_reached < $gates_expected} {
-    fail "$gates_reached of $gates_expected clock gates on $::env(CLOCK_PORT) reached by the trunk"
+    fail "$gates_reached of $gates_expected clock gates of the level reached by the trunk"
 }
 
 # a piece below the trunk layers counts as pin access only when it lies wholly within 1 um of a pin
@@ -363,4 +359,4 @@ if {$unrouted} {
 if {$off} {
     fail "$off trunk segments lie off $layers outside pin access"
 }
-verdict $design "layers $layers gates_reached $gates_reached of $gates_expected off_segments $off unrouted_nets $unrouted"
+verdict $design "clocks [join $clock_ports ,] layers $layers gates_reached $gates_reached of $gates_expected off_segments $off unrouted_nets $unrouted"

@@ -8,7 +8,8 @@ set stray_layer [$tech findLayer M3]
 set moved_layer [$tech findLayer M4]
 
 # the clock network from the port through buffers, inverters and clock gates
-set clock_net [[$block findBTerm clk] getNet]
+set clock_port [expr {[info exists ::env(CASE_CLOCK)] ? $::env(CASE_CLOCK) : "clk"}]
+set clock_net [[$block findBTerm $clock_port] getNet]
 set nets [list $clock_net]
 set seen [dict create]
 set index 0
@@ -159,5 +160,5 @@ foreach net $nets {
     }
     $encoder end
 }
-puts "case: [llength $nets] clock nets rewired on $::env(CASE_TRUNK_LAYER), $::env(CASE_KIND)"
+puts "case: [llength $nets] nets of $clock_port rewired on $::env(CASE_TRUNK_LAYER), $::env(CASE_KIND)"
 write_db $::env(CASE_OUT)
