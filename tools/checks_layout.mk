@@ -8,9 +8,9 @@ LAYOUT_CASES := $(LLC_ROOT)/tests/cases
 
 # the checks are single-threaded scripts on the database, so the thread count is pinned
 LAYOUT_RUN = $(OPENROAD_EXE) -no_init -threads 1 -exit
-LAYOUT_ENV = PARTITION_MASTER=llc_bank CLOCK_PORT=clk CHECK_LIBS="$(SS_LIBS)"
-BANK_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M5 TRUNK_TOP_LAYER=M6
-TOP_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M6 TRUNK_TOP_LAYER=M7 TRUNK_OTHER_CLOCKS=pclk
+LAYOUT_ENV = PARTITION_MASTER=llc_bank CHECK_LIBS="$(SS_LIBS)"
+BANK_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M5 TRUNK_TOP_LAYER=M6 CLOCK_PORT=clk
+TOP_TRUNK_ENV = TRUNK_BOTTOM_LAYER=M6 TRUNK_TOP_LAYER=M7 CLOCK_PORT="clk pclk"
 
 # arguments: run name, environment, check script
 # a run passes only on exit 0 with a last line that ends in PASS
@@ -103,6 +103,7 @@ signoff-layout-bad:
 	$(call layout_derive,trunk_unrouted,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=unrouted CASE_TRUNK_LAYER=M5)
 	$(call layout_derive,top_trunk_clean,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=clean CASE_TRUNK_LAYER=M6)
 	$(call layout_derive,top_trunk_stray,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=stray CASE_TRUNK_LAYER=M6)
+	$(call layout_derive,top_pclk_stray,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=stray CASE_TRUNK_LAYER=M6 CASE_CLOCK=pclk)
 	$(call layout_derive,trunk_mixed,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=mixed CASE_TRUNK_LAYER=M5)
 	$(call layout_derive,top_trunk_mixed,$(LAYOUT_TOP_ODB),layout_trunk_rewire.tcl,CASE_KIND=mixed CASE_TRUNK_LAYER=M6)
 	$(call layout_derive,trunk_detached,$(LAYOUT_BANK_ODB),layout_trunk_rewire.tcl,CASE_KIND=detached CASE_TRUNK_LAYER=M5)
@@ -128,6 +129,8 @@ signoff-layout-bad:
 		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_clean.txt,clock_trunk.tcl,0,gates_reached ([0-9]+) of \1 off_segments 0 unrouted_nets 0 PASS$$)
 	$(call layout_case,top_trunk_stray,CHECK_ODB=$(LAYOUT_BAD)/top_trunk_stray.odb $(TOP_TRUNK_ENV) \
 		TRUNK_LISTING=$(LAYOUT_BAD)/top_trunk_stray.txt,clock_trunk.tcl,1,gates_reached ([0-9]+) of \1 off_segments 1 unrouted_nets 0 FAIL$$)
+	$(call layout_case,top_pclk_stray,CHECK_ODB=$(LAYOUT_BAD)/top_pclk_stray.odb $(TOP_TRUNK_ENV) \
+		TRUNK_LISTING=$(LAYOUT_BAD)/top_pclk_stray.txt,clock_trunk.tcl,1,gates_reached ([0-9]+) of \1 off_segments 1 unrouted_nets 0 FAIL$$)
 	$(call layout_case,trunk_mixed,CHECK_ODB=$(LAYOUT_BAD)/trunk_mixed.odb $(BANK_TRUNK_ENV) \
 		TRUNK_LISTING=$(LAYOUT_BAD)/trunk_mixed.txt,clock_trunk.tcl,1,gates_reached ([0-9]+) of \1 off_segments 1 unrouted_nets 0 FAIL$$)
 	$(call trunk_net_listed_off,trunk_mixed)

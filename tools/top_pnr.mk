@@ -9,9 +9,11 @@ TOP_RESULTS := $(TOP_ORFS)/results/asap7/$(TOP_TOP)/base
 TOP_LOGS := $(TOP_ORFS)/logs/asap7/$(TOP_TOP)/base
 TOP_CHECKS := $(TOP_BUILD)/checks
 
+# the top's layout stages run on six threads, which fit beside the bank's sign-off at eight
+TOP_NUM_CORES ?= 6
 TOP_ORFS_MAKE = $(MAKE) --no-print-directory -C $(LLC_ROOT) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_ORFS) FLOW_HOME=$(FLOW_HOME) \
-	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOP_NUM_CORES) \
 	SYNTH_NETLIST_FILES=$(TOP_NETLIST) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	BANK_ABSTRACT_DIR=$(BANK_ABSTRACT_DIR) LLC_DERATE_DIR=$(DERATE_DIR) \
 	LLC_NET_LAYERS_TCL=$(LLC_ROOT)/tools/route_net_layers.tcl
@@ -118,7 +120,7 @@ TOP_ECO_SCRIPTS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/eco.tcl llc_slice/rout
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_SCRIPTS) $(TOP_SDC) $(TOP_VIEWS),$(TOP_STAMPS)/route.key,\
 		mkdir -p $(TOP_ECO) && \
-		cd $(LLC_ROOT) && env $(TOP_ECO_ENV) $(OPENROAD_EXE) -no_init -threads $(NUM_CORES) -exit \
+		cd $(LLC_ROOT) && env $(TOP_ECO_ENV) $(OPENROAD_EXE) -no_init -threads $(TOP_NUM_CORES) -exit \
 			$(LLC_ROOT)/flow/llc_slice/eco.tcl > $(TOP_LOGS)/5_4_eco.log 2>&1; status=$$?; \
 		grep -E "^eco (summary|step|cells|failed)" $(TOP_LOGS)/5_4_eco.log; \
 		test $$status -eq 0 && grep -q "^eco summary router violations: 0$$" $(TOP_LOGS)/5_4_eco.log)
