@@ -205,7 +205,7 @@ Neighbours
    * - mesh stop
      - is reset with ``rst_n``, pairs write-data beats with WRITE requests in order, does not hold a WRITE header back until a later beat is taken, since the slice takes at most two beats ahead of their headers, and matches responses by transaction ID, since they can return out of order
    * - memory-side agent
-     - is reset with ``rst_n``, serves the messages for one line in the order it receives them, answers each READ and READ_NOALLOC with one fill carrying its miss ID and partition ID, and sets the fill's poison bit for a line it holds poisoned
+     - is reset with ``rst_n``, serves the messages for one line in the order it receives them, answers each READ and READ_NOALLOC with one fill carrying its miss ID and partition ID within 131,072 ``clk`` cycles, and sets the fill's poison bit for a line it holds poisoned. The slice ends a miss whose fill has not come 131,072 to 196,608 cycles after its message as poisoned, and a fill later than that may be taken for a newer miss of the same MSHR
    * - APB master
      - may access at any time and waits on ``apb_pready``, which stays low for at most 12 wait cycles on reads of STATUS, statistics and logs
    * - test controller
@@ -329,7 +329,7 @@ asserted alone, or both together, in any order.
      - ``mesh_req_ready``, ``mesh_wr_ready`` and ``mem_fill_ready`` are low from the fourth ``clk`` edge after the fall, and reads of ``clk`` registers return zero
      - ``apb_pready`` is low from the third ``pclk`` edge after the fall, and an APB access in progress is aborted
    * - after the release
-     - a sweep clears every tag, shadow-tag and counter row, and the three readies stay low until it ends, at most 300 ``clk`` cycles after the release
+     - a sweep clears every tag, shadow-tag and counter row, and the configuration is sent again. The three readies stay low until both have ended, at most 200 ``pclk`` cycles after the release
      - an APB access can start in the first ``pclk`` cycle
    * - configuration
      - the APB registers keep their values and are sent again to the ``clk`` domain

@@ -281,8 +281,9 @@ CORRECTED means that one bit of the stored line was corrected on the way
 out. The stored copy keeps its error until the line is written again.
 UNCORRECTABLE means that the data returned cannot be trusted, and is given
 for a double-bit error in the stored line, a fill that carries the poison
-bit, a line stored from such a fill, and a read miss in a set that has lost
-a dirty line (see the section on errors).
+bit, a miss whose fill did not come in time (see the section on fills), a
+line stored from either, and a read miss in a set that has lost a dirty
+line (see the section on errors).
 
 Miss channel
 ------------
@@ -358,6 +359,14 @@ A fill whose header has a single-bit error is corrected and served. A fill
 whose header is uncorrectable, whose miss ID is not outstanding (its MSHR is
 free or its generation bit differs) or whose partition ID differs from that
 of the miss, is accepted, dropped and recorded in the fill error log.
+
+A miss whose fill has not been passed to its bank 131,072 to 196,608
+``clk`` cycles after its READ or READ_NOALLOC message transferred is ended
+as if its fill had arrived with poison set and zero data. Its request is
+answered UNCORRECTABLE, a READ stores its line poisoned, and its MSHR and
+line are released, so a fill lost to an uncorrectable header or a partition
+ID that differs holds neither for longer. A fill that arrives for that miss
+afterwards is dropped as not outstanding.
 
 Order and collisions
 --------------------
@@ -445,6 +454,8 @@ Stored tags and lines are checked on every read.
      - UNCORRECTABLE, the line is stored clean with its poison bit set, and later hits answer UNCORRECTABLE until a WRITE replaces the line. Its eviction sends no message, because memory's copy is already poisoned
    * - MSHR whose way was invalidated by a tag error
      - its fill answers the requester with GOOD, or UNCORRECTABLE if the fill is poisoned, and is not stored
+   * - miss whose fill is not passed to its bank within the bound of the section on fills
+     - ended as by a fill with poison set and zero data
 
 Every uncorrectable tag error marks its set, whatever the state read,
 because the state bits share the failed code. A marked set answers every
@@ -488,7 +499,7 @@ effect when ``ALLOC_EN`` is cleared.
      - STATUS
      - RO
      - 0
-     - [0] sweep done, [1] request header stop, [2] error injection armed
+     - [0] sweep done and, after ``rst_n``, the configuration sent again, [1] request header stop, [2] error injection armed
    * - 0x040 + 4i
      - WAYMASK[i]
      - RW
@@ -553,7 +564,7 @@ effect when ``ALLOC_EN`` is cleared.
      - FILLERR
      - RO
      - 0
-     - [0] valid, [2:1] cause (0 header, 1 not outstanding, 2 partition ID), [8:3] miss ID as received, corrected where the header code corrects it, [31:16] count, saturating
+     - [0] valid, [2:1] cause (0 header, 1 not outstanding, 2 partition ID), [8:3] miss ID as received, corrected where the header code corrects it, [31:16] count, saturating. A fill for a miss that the wait bound has ended counts as not outstanding, and the ending itself is not recorded
    * - 0x30C
      - REQERR
      - RO
@@ -601,7 +612,7 @@ Way allocation
 --------------
 
 Each interval is ``INTERVAL`` cycles of ``clk``, and the first starts when
-the sweep after ``rst_n`` ends. At its end the statistics are copied and
+the ports open after ``rst_n``. At its end the statistics are copied and
 cleared, and with ``ALLOC_EN`` at 1 the allocator computes new masks, which
 take effect within 8192 cycles. With ``ALLOC_EN`` at 1 the masks in use
 change only at interval ends. A write to INTERVAL applies to the interval
@@ -658,7 +669,7 @@ may be asserted alone. Each must stay low for at least 50 ns (5 cycles of
    * - reset
      - effect
    * - ``rst_n``
-     - clears every ``clk`` register, invalidates every tag, shadow tag and hit-position counter by a sweep of all rows, empties the queues and MSHRs, clears statistics and logs. ``mesh_req_ready``, ``mesh_wr_ready`` and ``mem_fill_ready`` stay low until the sweep ends (at most 300 cycles after the release). The APB registers keep their values and are sent again to the ``clk`` domain.
+     - clears every ``clk`` register, invalidates every tag, shadow tag and hit-position counter by a sweep of all rows, empties the queues and MSHRs, clears statistics and logs. The APB registers keep their values and are sent again to the ``clk`` domain. ``mesh_req_ready``, ``mesh_wr_ready`` and ``mem_fill_ready`` stay low until the sweep has ended and the configuration has arrived, at most 200 ``pclk`` cycles after the release, so no request is looked up under another configuration than the one APB reads back.
    * - ``presetn``
      - returns the APB registers to their reset values and aborts an APB access in progress. The ``clk`` domain keeps its state and, once the reset ends, takes the default configuration. Since ``ALLOC_EN`` returns to 1, the masks in use then hold until the next interval end.
    * - both

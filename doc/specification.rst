@@ -309,7 +309,9 @@ synchronizers. Statistics and logs are read back through a second handshake
 into one holding register. Both ends of each handshake are reset by either
 reset, each side taking the other's reset through its own synchronizer.
 After either reset ends, the whole configuration is sent again, so the
-``clk`` domain always runs with what APB reads back.
+``clk`` domain always runs with what APB reads back. After ``rst_n`` the
+ports stay closed and the first interval waits until the resend has
+reached WAYMASK[15], the register sent last.
 
 The minimum reset length of 50 ns follows from the slower clock. The
 synchronized reset of each side of a handshake falls on the second edge of
