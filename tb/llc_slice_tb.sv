@@ -711,12 +711,20 @@ module llc_slice_tb;
   int reset_edges;
   bit reset_seen;
   bit sweeping;
+  bit sweep_late;
   int sweep_cycles;
   int last_sweep_cycles;
   int unsigned sweep_end_cycle;
+  int unsigned release_pclk;
+  int last_sweep_pclk;
+  int longest_sweep_cycles;
+  int longest_sweep_pclk;
 
   always @(negedge rst_n)
     reset_seen = 1;
+
+  always @(posedge rst_n)
+    release_pclk = pclk_count;
 
   always @(posedge clk) begin
     if (!rst_n || reset_seen) begin
@@ -735,9 +743,11 @@ module llc_slice_tb;
     end
   end
 
-  // reset and sweep
+  // reset, sweep and configuration resend
   // The clk logic samples rst_n through two stages and takes its reset on the third edge after the
-  // fall, so the registered readies and valids are judged from the fourth edge on.
+  // fall, so the registered readies and valids are judged from the fourth edge on. After the release
+  // the readies wait for the sweep and for the resend of the configuration, so they are late only once
+  // both limits have passed.
   always @(posedge clk) begin
     if (!rst_n) begin
       reset_edges++;
@@ -748,6 +758,7 @@ module llc_slice_tb;
           check_fail($sformatf("a valid is high during rst_n (rsp %0d miss %0d)", mesh_rsp_valid, mem_miss_valid));
       end
       sweeping = 1;
+      sweep_late = 0;
       sweep_cycles = 0;
     end else begin
       reset_edges = 0;
@@ -755,12 +766,20 @@ module llc_slice_tb;
         if (mesh_req_ready) begin
           sweeping = 0;
           last_sweep_cycles = sweep_cycles;
+          last_sweep_pclk = int'(pclk_count - release_pclk);
+          if (last_sweep_cycles > longest_sweep_cycles)
+            longest_sweep_cycles = last_sweep_cycles;
+          if (last_sweep_pclk > longest_sweep_pclk)
+            longest_sweep_pclk = last_sweep_pclk;
           sweep_end_cycle = cycle;
           config_pclk = pclk_count;
         end else begin
           sweep_cycles++;
-          if (judging && sweep_cycles == SWEEP_LIMIT + 1)
-            check_fail($sformatf("mesh_req_ready still low %0d cycles after rst_n", SWEEP_LIMIT));
+          if (judging && !sweep_late && sweep_cycles > SWEEP_LIMIT && pclk_count - release_pclk > CONFIG_LIMIT) begin
+            sweep_late = 1;
+            check_fail($sformatf("mesh_req_ready still low %0d cycles of clk and %0d of pclk after rst_n", sweep_cycles,
+                                 pclk_count - release_pclk));
+          end
         end
       end
     end
@@ -999,6 +1018,9 @@ module llc_slice_tb;
       end
       if (request_queue.size() == 0 && outstanding.size() == 0)
         last_activity = cycle;
+      // a reused transaction number must not find the answer of its earlier use
+      response_cycle_of.delete(r.txn);
+      latency_of.delete(r.txn);
       request_queue.push_back(r);
     endfunction
 
@@ -3383,8 +3405,13 @@ module llc_slice_tb;
     reset_edges = 0;
     reset_seen = 0;
     sweeping = 0;
+    sweep_late = 0;
     sweep_cycles = 0;
     last_sweep_cycles = 0;
+    last_sweep_pclk = 0;
+    longest_sweep_cycles = 0;
+    longest_sweep_pclk = 0;
+    release_pclk = 0;
     previous_rsp_stall = 0;
     previous_miss_stall = 0;
     previous_rsp_data = '0;
@@ -3446,6 +3473,7 @@ module llc_slice_tb;
       check_fail($sformatf("run ended with %0d requests outstanding", outstanding.size()));
     $display("requests %0d beats %0d responses %0d messages %0d fills %0d dropped fills %0d", requests_accepted, beats_accepted,
              responses_seen, messages_seen, fills_done, fills_dropped);
+    $display("longest wait for mesh_req_ready after rst_n: %0d cycles of clk, %0d of pclk", longest_sweep_cycles, longest_sweep_pclk);
     finish_run();
   end
 
