@@ -189,6 +189,7 @@ module llc_slice_tb;
     int delay;
     int status_mask;
     int unsigned accept_cycle;
+    int unsigned offer_cycle;
   } request_record;
 
   typedef struct {
@@ -364,7 +365,7 @@ module llc_slice_tb;
         on_request_accepted(request_current);
         request_active = 0;
       end
-      if (!request_active && request_queue.size() > 0 && rng.chance(request_rate)) begin
+      if (!request_active && request_queue.size() > 0 && cycle + 1 >= request_queue[0].offer_cycle && rng.chance(request_rate)) begin
         request_current = request_queue.pop_front();
         request_active = 1;
       end
@@ -1003,6 +1004,7 @@ module llc_slice_tb;
       r.delay = rng.range(0, lag_max);
       r.status_mask = 0;
       r.accept_cycle = 0;
+      r.offer_cycle = 0;
       return r;
     endfunction
 
@@ -3179,6 +3181,78 @@ module llc_slice_tb;
       apb_expect_error(1, REG_ACTIVEMASK + 12'h4);
       apb_expect_error(1, REG_TAGERR);
       apb_expect(REG_ACTIVEMASK + 12'h4, 32'hFFFF, 32'hFFFF, "ACTIVEMASK after a refused write");
+
+      empty_masks_after_reset();
+    endtask
+
+    // IDs 12 to 15 have empty masks, and their first READs after rst_n must not allocate
+    task empty_masks_after_reset();
+      bit [15:0] masks [16];
+      request_record r;
+      int txn [4];
+      addr_t lines [4];
+      int unsigned accepted;
+      int position;
+
+      wait_quiet(8);
+      apb_write(REG_CTRL, 32'h0);
+      for (int i = 0; i < 16; i++) begin
+        masks[i] = i < 12 ? 16'h0FFF << (i % 5) : 16'h0;
+        apb_write(REG_WAYMASK + 12'(4 * i), {16'h0, masks[i]});
+      end
+      for (int i = 0; i < 16; i++)
+        wait_activemask(i, masks[i]);
+
+      request_rate = 100;
+      response_ready_rate = 100;
+      miss_ready_rate = 100;
+      probe_in_reset = 1;
+      first_access_pid = 12;
+      #(rng.range(100, 1100) / 1000.0);
+      set_rst_n(1'b0);
+      #0.01;
+      first_access_in_reset(txn[0]);
+      lines[0] = first_access_line;
+      #(rng.range(50000, 80000) / 1000.0 - 0.01);
+      release_clk_reset();
+      wait_accepted(txn[0]);
+      probe_in_reset = 0;
+      first_access_pid = -1;
+      if (!outstanding.exists(txn[0])) begin
+        check_fail("the READ of ID 12 after rst_n was answered before it was seen taken");
+        return;
+      end
+      accepted = outstanding[txn[0]].accept_cycle;
+      if (accepted != sweep_end_cycle)
+        check_fail($sformatf("the READ of ID 12 was taken in cycle %0d, the readies rose in cycle %0d", accepted, sweep_end_cycle));
+      note($sformatf("readies rose %0d cycles of clk and %0d of pclk after rst_n", last_sweep_cycles, last_sweep_pclk));
+      for (int i = 1; i < 4; i++) begin
+        lines[i] = line_at(i, 52 + i, 32'h6_0100 + i);
+        r = make_request(OP_READ, lines[i], 4'(12 + i));
+        r.offer_cycle = accepted + 30 * i + 1;
+        push_request(r);
+        txn[i] = r.txn;
+      end
+      for (int i = 0; i < 4; i++)
+        wait_response(txn[i]);
+      for (int i = 1; i < 4; i++)
+        if (response_cycle_of.exists(txn[i]) && response_cycle_of[txn[i]] - latency_of[txn[i]] != accepted + 30 * i + 1)
+          check_fail($sformatf("READ of ID %0d taken %0d cycles after the first, not %0d", 12 + i,
+                               response_cycle_of[txn[i]] - latency_of[txn[i]] - accepted, 30 * i + 1));
+      for (int i = 0; i < 4; i++) begin
+        position = message_index(lines[i], KIND_READ_NOALLOC, 0);
+        if (position < 0) begin
+          position = message_index(lines[i], KIND_READ, 0);
+          check_fail($sformatf("READ of ID %0d, empty mask, %s after rst_n", 12 + i,
+                               position < 0 ? "sent no miss message" : "sent as READ and allocated"));
+        end
+      end
+
+      // the line was not stored, so a second READ misses again
+      message_log.delete();
+      step(OP_READ, lines[0], 4'd12, txn[0]);
+      if (message_index(lines[0], KIND_READ_NOALLOC, 0) < 0)
+        check_fail($sformatf("second READ of line %h by ID 12 sent no READ_NOALLOC, so the first one stored the line", lines[0]));
     endtask
 
     // resets across a configuration transfer
