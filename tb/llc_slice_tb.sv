@@ -31,6 +31,9 @@ module llc_slice_tb;
 
   localparam real RESET_NS = 50.0;
   localparam int SWEEP_LIMIT = 300;
+  // The slice lowers both readies one edge inside the specification's bound after a bad header, and
+  // every stop is held to that edge, so that a header checked late behind an older request shows.
+  localparam int STOP_EDGE = 2;
   localparam int APB_SLOW_LIMIT = 12;
 
   // clocks
@@ -238,6 +241,9 @@ module llc_slice_tb;
   int unsigned stop_cycle;
   bit stop_watch;
   int discarded;
+  bit stop_req_ready_next;
+  bit unanswered [int];
+  int unsigned last_beat_cycle;
 
   function automatic void on_request_accepted(request_record r);
     r.accept_cycle = cycle;
@@ -295,6 +301,10 @@ module llc_slice_tb;
     status = int'(response[513:512]);
     responses_seen++;
     last_activity = cycle;
+    if (unanswered.exists(txn)) begin
+      check_fail($sformatf("response for transaction %0d (status %0d), a WRITE whose beat was cut off by the header stop", txn, status));
+      return;
+    end
     if (!outstanding.exists(txn)) begin
       check_fail($sformatf("response for transaction %0d that is not outstanding (status %0d)", txn, status));
       return;
@@ -399,6 +409,7 @@ module llc_slice_tb;
         beats_accepted++;
         beat_active = 0;
         last_activity = cycle;
+        last_beat_cycle = cycle;
       end
       if (!beat_active && beat_queue.size() > 0 && beat_available(beat_queue[0]) && rng.chance(beat_rate)) begin
         beat_current = beat_queue.pop_front();
@@ -802,6 +813,7 @@ module llc_slice_tb;
     fill_queue.delete();
     write_accept_cycle.delete();
     hold_line.delete();
+    unanswered.delete();
     for (int i = 0; i < 64; i++)
       miss_id_busy[i] = 0;
     for (int b = 0; b < 4; b++) begin
@@ -873,10 +885,13 @@ module llc_slice_tb;
 
   // request header stop
 
-  always @(posedge clk)
-    if (stop_watch && rst_n && cycle >= stop_cycle + 3 && (mesh_req_ready || mesh_wr_ready))
+  always @(posedge clk) begin
+    if (stop_watch && rst_n && cycle == stop_cycle + 1)
+      stop_req_ready_next = mesh_req_ready;
+    if (stop_watch && rst_n && cycle >= stop_cycle + STOP_EDGE && (mesh_req_ready || mesh_wr_ready))
       check_fail($sformatf("ready high %0d cycles after an uncorrectable request header (req %0d wr %0d)",
                            cycle - stop_cycle, mesh_req_ready, mesh_wr_ready));
+  end
 
   // pins driven for the steps, because only module-level processes settle the slice's combinational paths
 
@@ -2937,7 +2952,7 @@ module llc_slice_tb;
       if (!stop_watch)
         check_fail("the uncorrectable header was never taken");
 
-      // ready check runs from the third cycle on
+      // ready check runs from the second edge on
       clocks(300);
       if (outstanding.size() != 0)
         check_fail($sformatf("%0d requests taken before the bad header got no response", outstanding.size()));
@@ -2986,6 +3001,149 @@ module llc_slice_tb;
       request_queue.delete();
       clk_reset_with_access(RESET_NS);
       apb_expect(REG_STATUS, 32'h1, 32'h3, "STATUS after the second stop");
+      wait_quiet(8);
+
+      // bad header waiting behind an older request
+      stop_behind_write(6);
+      for (int k = 1; k < 6; k++)
+        stop_behind_write(k);
+      stop_behind_reads();
+    endtask
+
+    // Bad header in the skid behind a WRITE whose beat is held back, with READs offered from the next cycle.
+    // The beat is first offered beat_cycle cycles after the bad header.
+    task stop_behind_write(int beat_cycle);
+      request_record write;
+      request_record bad;
+      request_record r;
+      int unsigned start;
+      int unsigned base;
+      bit [79:0] raw;
+
+      request_rate = 100;
+      beat_rate = 100;
+      response_ready_rate = 100;
+      base = cycle + 8;
+      write = make_request(OP_WRITE, line_at(0, 15, 32'h3_0100 + beat_cycle), 4'd3);
+      write.lag = 1;
+      write.delay = beat_cycle + 1;
+      write.offer_cycle = base;
+      push_request(write);
+      bad = make_request(OP_READ, line_at(1, 15, 32'h3_0110 + beat_cycle), 4'd3);
+      bad.header[5] ^= 1'b1;
+      bad.header[40] ^= 1'b1;
+      bad.served = 0;
+      bad.bad_header = 1;
+      bad.offer_cycle = base + 2;
+      raw = bad.header;
+      push_request(bad);
+      for (int i = 0; i < 4; i++) begin
+        r = make_request(OP_READ, line_at(2 + i % 2, 15, 32'h3_0120 + 4 * beat_cycle + i), 4'd3);
+        r.offer_cycle = base + 3;
+        push_request(r);
+      end
+      start = cycle;
+      while (!stop_watch && cycle - start < 1000)
+        @(posedge clk);
+      if (!stop_watch)
+        check_fail("the uncorrectable header behind the WRITE was never taken");
+      if (!outstanding.exists(write.txn) || outstanding[write.txn].accept_cycle != stop_cycle - 2)
+        check_fail($sformatf("the WRITE was not taken two cycles ahead of the bad header (cycle %0d)", stop_cycle));
+
+      // the WRITE can no longer get its beat
+      if (outstanding.exists(write.txn)) begin
+        outstanding.delete(write.txn);
+        line_order.delete(write.line);
+        unanswered[write.txn] = 1;
+      end
+      clocks(2);
+      if (stop_req_ready_next)
+        check_fail("mesh_req_ready high in the cycle after the bad header, so it did not wait behind the WRITE");
+
+      clocks(300);
+      if (last_beat_cycle > stop_cycle)
+        note($sformatf("beat offered %0d cycles after the bad header taken after %0d", beat_cycle, last_beat_cycle - stop_cycle));
+      if (outstanding.size() != 0)
+        check_fail($sformatf("%0d requests taken before the bad header got no response", outstanding.size()));
+      apb_expect(REG_STATUS, 32'h3, 32'h3, "STATUS after a bad header behind a WRITE");
+      apb_expect(REG_REQERR, {4'h0, raw[59:46], raw[71:60], 1'b1, 1'b1}, 32'h0FFF_FFFF, "REQERR of a bad header behind a WRITE");
+      apb_expect(REG_HDRLOG0, raw[31:0], 32'hFFFF_FFFF, "HDRLOG0 of a bad header behind a WRITE");
+      apb_expect(REG_HDRLOG1, raw[63:32], 32'hFFFF_FFFF, "HDRLOG1 of a bad header behind a WRITE");
+      apb_expect(REG_HDRLOG2, {16'h0, raw[79:64]}, 32'hFFFF_FFFF, "HDRLOG2 of a bad header behind a WRITE");
+
+      stop_watch = 0;
+      request_queue.delete();
+      clk_reset_with_access(RESET_NS);
+      wait_quiet(8);
+    endtask
+
+    // Seven READs of one line wait behind its held fill, in the bank queue and the ingress, so the bad
+    // header lands in the skid. The fill returns 100 cycles after the bad header.
+    task stop_behind_reads();
+      request_record bad;
+      request_record r;
+      int txn [7];
+      int unsigned start;
+      addr_t line;
+      bit [79:0] raw;
+
+      request_rate = 100;
+      response_ready_rate = 100;
+      fill_rate = 100;
+      line = line_at(0, 16, 32'h3_0200);
+      hold_line[line] = 1;
+      start = requests_accepted;
+      for (int i = 0; i < 7; i++)
+        issue(OP_READ, line, 4'd4, txn[i]);
+      while (requests_accepted < start + 7 && cycle - last_activity < 200)
+        @(posedge clk);
+      if (requests_accepted < start + 7)
+        check_fail($sformatf("only %0d of seven READs of line %h were taken", requests_accepted - start, line));
+      clocks(20);
+
+      bad = make_request(OP_READ, line_at(1, 16, 32'h3_0210), 4'd4);
+      bad.header[30] ^= 1'b1;
+      bad.header[66] ^= 1'b1;
+      bad.served = 0;
+      bad.bad_header = 1;
+      bad.offer_cycle = cycle + 2;
+      raw = bad.header;
+      push_request(bad);
+      for (int i = 0; i < 4; i++) begin
+        r = make_request(OP_READ, line_at(1 + i % 3, 17, 32'h3_0220 + i), 4'd4);
+        r.offer_cycle = bad.offer_cycle + 1;
+        push_request(r);
+      end
+      start = cycle;
+      while (!stop_watch && cycle - start < 1000)
+        @(posedge clk);
+      if (!stop_watch)
+        check_fail("the uncorrectable header behind the held READs was never taken");
+      clocks(2);
+      if (stop_req_ready_next)
+        check_fail("mesh_req_ready high in the cycle after the bad header, so it did not wait behind the held READs");
+
+      while (cycle < stop_cycle + 99)
+        @(posedge clk);
+      hold_line[line] = 0;
+      for (int i = 0; i < 7; i++) begin
+        wait_response(txn[i]);
+        if (response_cycle_of.exists(txn[i]) && response_cycle_of[txn[i]] <= fill_done_cycle[line])
+          check_fail($sformatf("READ %0d of line %h answered before its fill", i, line));
+      end
+      clocks(200);
+      if (outstanding.size() != 0)
+        check_fail($sformatf("%0d requests taken before the bad header got no response", outstanding.size()));
+      apb_expect(REG_STATUS, 32'h3, 32'h3, "STATUS after a bad header behind held READs");
+      apb_expect(REG_REQERR, {4'h0, raw[59:46], raw[71:60], 1'b1, 1'b1}, 32'h0FFF_FFFF, "REQERR of a bad header behind held READs");
+      apb_expect(REG_HDRLOG0, raw[31:0], 32'hFFFF_FFFF, "HDRLOG0 of a bad header behind held READs");
+      apb_expect(REG_HDRLOG1, raw[63:32], 32'hFFFF_FFFF, "HDRLOG1 of a bad header behind held READs");
+      apb_expect(REG_HDRLOG2, {16'h0, raw[79:64]}, 32'hFFFF_FFFF, "HDRLOG2 of a bad header behind held READs");
+
+      stop_watch = 0;
+      request_queue.delete();
+      clk_reset_with_access(RESET_NS);
+      wait_quiet(8);
     endtask
 
     // resets of each domain
@@ -3475,6 +3633,8 @@ module llc_slice_tb;
     stop_watch = 0;
     stop_cycle = 0;
     discarded = 0;
+    stop_req_ready_next = 0;
+    last_beat_cycle = 0;
     last_activity = 0;
     reset_edges = 0;
     reset_seen = 0;
