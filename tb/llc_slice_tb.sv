@@ -34,6 +34,9 @@ module llc_slice_tb;
   // The slice lowers both readies one edge inside the specification's bound after a bad header, and
   // every stop is held to that edge, so that a header checked late behind an older request shows.
   localparam int STOP_EDGE = 2;
+  localparam int FILL_WAIT_MIN = 131072;
+  localparam int FILL_WAIT_MAX = 196608;
+  localparam int FILL_PATH_CYCLES = 64;
   localparam int APB_SLOW_LIMIT = 12;
 
   // clocks
@@ -245,6 +248,10 @@ module llc_slice_tb;
   bit unanswered [int];
   int unsigned last_beat_cycle;
 
+  // misses whose one fill is dropped, by line: the cycle of the READ message and its miss ID
+  int unsigned lost_fill_cycle [addr_t];
+  bit [5:0] lost_fill_id [addr_t];
+
   function automatic void on_request_accepted(request_record r);
     r.accept_cycle = cycle;
     requests_accepted++;
@@ -315,6 +322,26 @@ module llc_slice_tb;
       $display("trace cycle %0d: response %0d status %0d", cycle, txn, status);
     latency_of[txn] = int'(cycle - r.accept_cycle);
     response_cycle_of[txn] = cycle;
+
+    // a miss whose fill was lost ends after its wait with a poisoned fill of zero data
+    if (r.op == OP_READ && lost_fill_cycle.exists(r.line)) begin
+      int unsigned waited;
+      waited = cycle - lost_fill_cycle[r.line];
+      note($sformatf("transaction %0d line %h answered %0d cycles after its READ message, status %0d", txn, r.line, waited, status));
+      if (waited < FILL_WAIT_MIN || waited > FILL_WAIT_MAX + FILL_PATH_CYCLES)
+        check_fail($sformatf("transaction %0d line %h with a lost fill answered %0d cycles after its READ message, outside %0d to %0d",
+                             txn, r.line, waited, FILL_WAIT_MIN, FILL_WAIT_MAX + FILL_PATH_CYCLES));
+      else if (model_mode) begin
+        void'(model.fill(r.line, '0, 1'b1));
+        drain_model();
+      end
+      if (response[511:0] != '0)
+        check_fail($sformatf("transaction %0d line %h with a lost fill returned non-zero data", txn, r.line));
+      miss_id_busy[lost_fill_id[r.line]] = 0;
+      lost_fill_cycle.delete(r.line);
+      lost_fill_id.delete(r.line);
+      r.status_mask = 1 << STATUS_UNCORRECTABLE;
+    end
 
     if (r.op == OP_READ || r.op == OP_WRITE) begin
       if (line_order[r.line].size() == 0 || line_order[r.line][0] != txn)
@@ -462,6 +489,8 @@ module llc_slice_tb;
   bit corrupt_next_drop;
   bit [3:0] pid_next_fill;
   bit pid_next_fill_wrong;
+  bit [15:0] fill_flip_line [addr_t];
+  bit [3:0] fill_pid_line [addr_t];
   bit poison_line [addr_t];
   int fill_corrupt_percent;
 
@@ -605,7 +634,18 @@ module llc_slice_tb;
       f.corrupt = '0;
       f.expect_drop = 0;
       f.retry = 0;
-      if (corrupt_next_fill != 0) begin
+      // the line's only fill is dropped and memory sends no other
+      if (fill_flip_line.exists(line) || fill_pid_line.exists(line)) begin
+        if (fill_flip_line.exists(line))
+          f.corrupt = fill_flip_line[line];
+        else
+          f.pid = fill_pid_line[line];
+        f.expect_drop = 1;
+        lost_fill_cycle[line] = cycle;
+        lost_fill_id[line] = m.miss_id;
+        fill_flip_line.delete(line);
+        fill_pid_line.delete(line);
+      end else if (corrupt_next_fill != 0) begin
         f.corrupt = corrupt_next_fill;
         f.expect_drop = corrupt_next_drop;
         f.retry = corrupt_next_drop;
@@ -814,6 +854,10 @@ module llc_slice_tb;
     write_accept_cycle.delete();
     hold_line.delete();
     unanswered.delete();
+    lost_fill_cycle.delete();
+    lost_fill_id.delete();
+    fill_flip_line.delete();
+    fill_pid_line.delete();
     for (int i = 0; i < 64; i++)
       miss_id_busy[i] = 0;
     for (int b = 0; b < 4; b++) begin
@@ -836,7 +880,9 @@ module llc_slice_tb;
       check_fail($sformatf("watchdog: the run did not end within %0d cycles", watchdog_limit));
       finish_run();
     end
-    if (!finished && judging && rst_n && (outstanding.size() > 0 || request_queue.size() > 0) && cycle - last_activity > 5000) begin
+    // a miss whose fill was lost waits far longer, and its test bounds that wait itself
+    if (!finished && judging && rst_n && lost_fill_cycle.size() == 0 && (outstanding.size() > 0 || request_queue.size() > 0)
+        && cycle - last_activity > 5000) begin
       check_fail($sformatf("watchdog: no transfer for 5000 cycles with %0d requests outstanding and %0d queued",
                            outstanding.size(), request_queue.size()));
       finish_run();
@@ -2662,7 +2708,7 @@ module llc_slice_tb;
       int row;
       bit double_flip;
 
-      watchdog_limit = 480000;
+      watchdog_limit = 720000;
       power_on(0);
       model_mode = 1;
       request_rate = 100;
@@ -2900,6 +2946,102 @@ module llc_slice_tb;
       wait_quiet(8);
       apb_expect(REG_DATAERR, 32'hFFFF_0001, 32'hFFFF_0003, "DATAERR count after 65536 data errors");
       apb_expect(REG_FILLERR, {16'hFFFF, 7'h0, 6'b01_111_1, 2'd1, 1'b1}, 32'hFFFF_01FF, "FILLERR count after 65536 stray fills");
+
+      clk_reset_with_access(RESET_NS);
+      wait_quiet(8);
+      check_expectations("the access after rst_n");
+      lost_fills();
+    endtask
+
+    // Eight READ misses of one bank lose their fills to uncorrectable headers and hold every MSHR of their
+    // bank, and one miss of another bank loses its fill to a partition ID that differs. Each must end
+    // UNCORRECTABLE after its wait, so that a ninth miss of the first bank can leave.
+    task lost_fills();
+      addr_t lines [$];
+      int txn [10];
+      bit [5:0] received;
+      bit [5:0] late_id;
+      int unsigned first_message;
+      int unsigned deadline;
+      int missing;
+      int dropped_before;
+      fill_record f;
+
+      response_ready_rate = 100;
+      miss_ready_rate = 100;
+      fill_rate = 100;
+      dropped_before = fills_dropped;
+      for (int i = 0; i < 8; i++) begin
+        lines.push_back(line_at(0, 40 + i, 32'h2_0100 + i));
+        fill_flip_line[lines[i]] = 16'h0204;
+        latency_for_line[lines[i]] = 30 + 8 * i;
+        issue(OP_READ, lines[i], 4'd1, txn[i]);
+      end
+      for (int i = 0; i < 8; i++)
+        wait_message(lines[i], KIND_READ);
+      first_message = message_log[message_index(lines[0], KIND_READ, 0)].cycle;
+      while (fills_dropped < dropped_before + 8 && cycle - first_message < 1000)
+        @(posedge clk);
+      received = message_log[message_index(lines[7], KIND_READ, 0)].miss_id ^ 6'b00_0100;
+      late_id = message_log[message_index(lines[3], KIND_READ, 0)].miss_id;
+      clocks(20);
+      apb_expect(REG_FILLERR, {16'd8, 7'h0, received, 2'd0, 1'b1}, 32'hFFFF_01FF, "FILLERR after eight fills with uncorrectable headers");
+
+      lines.push_back(line_at(1, 48, 32'h2_0108));
+      fill_pid_line[lines[8]] = 4'd9;
+      issue(OP_READ, lines[8], 4'd0, txn[8]);
+      wait_message(lines[8], KIND_READ);
+      while (fills_dropped < dropped_before + 9 && cycle - first_message < 2000)
+        @(posedge clk);
+      clocks(20);
+      apb_expect(REG_FILLERR, {16'd9, 13'h0, 2'd2, 1'b1}, 32'hFFFF_0007, "FILLERR after a fill with a partition ID that differs");
+
+      // no MSHR of bank 0 is free until the first wait ends
+      lines.push_back(line_at(0, 49, 32'h2_0109));
+      issue(OP_READ, lines[9], 4'd2, txn[9]);
+      deadline = first_message + FILL_WAIT_MAX + FILL_PATH_CYCLES + 5000;
+      do begin
+        @(posedge clk);
+        missing = 0;
+        for (int i = 0; i < 10; i++)
+          if (!response_cycle_of.exists(txn[i]))
+            missing++;
+      end while (missing > 0 && cycle < deadline);
+      for (int i = 0; i < 10; i++)
+        if (!response_cycle_of.exists(txn[i]))
+          check_fail($sformatf("READ %0d of line %h got no response %0d cycles after the first lost fill's message", i, lines[i],
+                               cycle - first_message));
+      if (message_index(lines[9], KIND_READ, 0) < 0)
+        check_fail($sformatf("the READ miss of line %h never left, as no MSHR of bank 0 became free", lines[9]));
+      else
+        note($sformatf("READ of line %h left %0d cycles after the first lost fill's message", lines[9],
+                       message_log[message_index(lines[9], KIND_READ, 0)].cycle - first_message));
+      if (missing > 0)
+        finish_run();
+      wait_quiet(8);
+      check_expectations("misses ended after their fills were lost");
+
+      // the ended misses left their lines stored poisoned
+      message_log.delete();
+      step_expect(OP_READ, lines[0], 1, STATUS_UNCORRECTABLE, "READ hit of a line whose fill was lost to its header");
+      step_expect(OP_READ, lines[8], 0, STATUS_UNCORRECTABLE, "READ hit of a line whose fill was lost to its partition ID");
+
+      // a late fill for an ended miss is not outstanding
+      f.line = lines[3];
+      f.miss_id = late_id;
+      f.pid = 4'd1;
+      f.data = memory.read(lines[3]);
+      f.poison = 0;
+      f.corrupt = '0;
+      f.expect_drop = 1;
+      f.retry = 0;
+      f.due = cycle;
+      fill_queue.push_back(f);
+      wait_quiet(40);
+      apb_expect(REG_FILLERR, {16'd10, 7'h0, late_id, 2'd1, 1'b1}, 32'hFFFF_01FF, "FILLERR after a late fill for an ended miss");
+      step_expect(OP_READ, lines[3], 1, STATUS_UNCORRECTABLE, "READ after a late fill for its ended miss");
+      if (message_log.size() != 0)
+        check_fail($sformatf("%0d miss-channel messages for READs of lines stored poisoned", message_log.size()));
     endtask
 
     // request header stop
