@@ -240,9 +240,9 @@ A request header with a single-bit error is corrected and served. A request
 header with an uncorrectable error is not served and gets no response. The
 slice then holds ``mesh_req_ready`` and ``mesh_wr_ready`` low until
 ``rst_n``, because it can no longer tell which write beat belongs to which
-WRITE. Both readies are low from the third cycle after the bad header
-transferred, and requests and beats taken in the two cycles between are
-discarded with no response. Every request taken before the bad header is
+WRITE. Both readies are low from the second cycle after the bad header
+transferred, also where it waits behind an older request, and requests and
+beats taken in the cycle between are discarded with no response. Every request taken before the bad header is
 answered, except a WRITE whose write-data beat had not transferred, which
 waits for a beat that can no longer come and gets no response. The raw 80 bits are kept in the header error log.
 
