@@ -39,7 +39,7 @@ the scripts and records of the first full sign-off pass.
    * - R5
      - high
      - A double-bit tag error cannot be corrected, so the replayed request finds it again, takes every tag slot and stops the slice.
-     - The way is written back invalid with a fresh code and logged, and the request is replayed once. An MSHR whose way was invalidated answers from its fill without storing it.
+     - The way is written back invalid with a fresh code and logged, and the request or fill is replayed. An MSHR whose way was invalidated answers from its fill without storing it.
      - bench run ``ecc_tag``
    * - R6
      - high
