@@ -362,7 +362,10 @@ of the miss, is accepted, dropped and recorded in the fill error log.
 
 A miss whose fill has not been passed to its bank 131,072 to 196,608
 ``clk`` cycles after its READ or READ_NOALLOC message transferred is ended
-as if its fill had arrived with poison set and zero data. Its request is
+as if its fill had arrived with poison set and zero data. The wait is
+counted in steps of 65,536 cycles by a count that starts from zero at
+``rst_n`` and advances in every cycle in which a miss waits, and a miss
+ends at the third step after its message. Its request is
 answered UNCORRECTABLE, a READ stores its line poisoned, and its MSHR and
 line are released, so a fill lost to an uncorrectable header or a partition
 ID that differs holds neither for longer. A fill that arrives for that miss

@@ -37,6 +37,8 @@ module llc_slice_tb;
   localparam int FILL_WAIT_MIN = 131072;
   localparam int FILL_WAIT_MAX = 196608;
   localparam int FILL_PATH_CYCLES = 64;
+  localparam int FILL_WAIT_STEP = 65536;
+  localparam int FILL_COUNT_SLACK = 32;
   localparam int APB_SLOW_LIMIT = 12;
 
   // clocks
@@ -250,6 +252,8 @@ module llc_slice_tb;
 
   // misses whose one fill is dropped, by line: the cycle of the READ message and its miss ID
   int unsigned lost_fill_cycle [addr_t];
+  int unsigned lost_fill_count [addr_t];
+  int unsigned miss_wait_cycles;
   bit [5:0] lost_fill_id [addr_t];
 
   function automatic void on_request_accepted(request_record r);
@@ -326,11 +330,16 @@ module llc_slice_tb;
     // a miss whose fill was lost ends after its wait with a poisoned fill of zero data
     if (r.op == OP_READ && lost_fill_cycle.exists(r.line)) begin
       int unsigned waited;
+      int unsigned step_end;
       waited = cycle - lost_fill_cycle[r.line];
+      step_end = (lost_fill_count[r.line] / FILL_WAIT_STEP + 3) * FILL_WAIT_STEP;
       note($sformatf("transaction %0d line %h answered %0d cycles after its READ message, status %0d", txn, r.line, waited, status));
       if (waited < FILL_WAIT_MIN || waited > FILL_WAIT_MAX + FILL_PATH_CYCLES)
         check_fail($sformatf("transaction %0d line %h with a lost fill answered %0d cycles after its READ message, outside %0d to %0d",
                              txn, r.line, waited, FILL_WAIT_MIN, FILL_WAIT_MAX + FILL_PATH_CYCLES));
+      else if (miss_wait_cycles + FILL_COUNT_SLACK < step_end || miss_wait_cycles > step_end + FILL_PATH_CYCLES)
+        check_fail($sformatf("transaction %0d line %h with a lost fill answered at wait count %0d, not at the third step after its message (%0d)",
+                             txn, r.line, miss_wait_cycles, step_end));
       else if (model_mode) begin
         void'(model.fill(r.line, '0, 1'b1));
         drain_model();
@@ -339,6 +348,7 @@ module llc_slice_tb;
         check_fail($sformatf("transaction %0d line %h with a lost fill returned non-zero data", txn, r.line));
       miss_id_busy[lost_fill_id[r.line]] = 0;
       lost_fill_cycle.delete(r.line);
+      lost_fill_count.delete(r.line);
       lost_fill_id.delete(r.line);
       r.status_mask = 1 << STATUS_UNCORRECTABLE;
     end
@@ -495,6 +505,12 @@ module llc_slice_tb;
   int fill_corrupt_percent;
 
   bit miss_id_busy [64];
+
+  // cycles since rst_n with a READ miss waiting for its fill, which the slice's wait bound counts in steps
+  always @(posedge clk) begin
+    if (rst_n && miss_id_busy.or() != 0)
+      miss_wait_cycles <= miss_wait_cycles + 1;
+  end
   addr_t miss_id_line [64];
   bit [3:0] miss_id_pid [64];
   int sequence_expected [4];
@@ -642,6 +658,7 @@ module llc_slice_tb;
           f.pid = fill_pid_line[line];
         f.expect_drop = 1;
         lost_fill_cycle[line] = cycle;
+        lost_fill_count[line] = miss_wait_cycles;
         lost_fill_id[line] = m.miss_id;
         fill_flip_line.delete(line);
         fill_pid_line.delete(line);
@@ -855,7 +872,9 @@ module llc_slice_tb;
     hold_line.delete();
     unanswered.delete();
     lost_fill_cycle.delete();
+    lost_fill_count.delete();
     lost_fill_id.delete();
+    miss_wait_cycles = 0;
     fill_flip_line.delete();
     fill_pid_line.delete();
     for (int i = 0; i < 64; i++)
@@ -3813,6 +3832,7 @@ module llc_slice_tb;
       miss_id_busy[i] = 0;
     for (int b = 0; b < 4; b++)
       sequence_expected[b] = 0;
+    miss_wait_cycles = 0;
 
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
