@@ -310,9 +310,7 @@ proc eco_violation_nets {report} {
 # that strong is a long one over the shadow-tag macros, where no buffer can stand (on top_route_8 three
 # nets of about 80 um with 150 um of wire, driven by BUFx12f to BUFx24): its driver becomes BUFx24, and
 # the router is asked to keep it within a quarter over its pins' box, so that it routes that net first and
-# straight, and on M5 and above, since on top_route_10 such nets that kept 10 to 36 um of their detours on
-# M2 to M4 stayed up to 182 ps over the limit while M7 was 5% used. A pin whose driver is no buffer is
-# listed and left.
+# straight. A pin whose driver is no buffer is listed and left.
 proc eco_strengthen {pins} {
   set drivers [dict create]
   set long_nets [dict create]
@@ -358,7 +356,6 @@ proc eco_strengthen {pins} {
         dict set drivers [$inst getName] BUFx24_ASAP7_75t_$vt
       }
       llc_net_max_length $net [expr {1.25 * $span}]
-      llc_net_layers [list $net] M5-$::env(MAX_ROUTING_LAYER)
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
