@@ -1,9 +1,9 @@
 name,figure,value
 llc_bank,bench_hit_latency_cycles,10
-llc_bank,bench_idle_end_ns,8900.6
-llc_bank,bench_idle_start_ns,6150.6
-llc_bank,bench_load_end_ns,5383.1
-llc_bank,bench_load_start_ns,2883.1
+llc_bank,bench_idle_end_ns,9185.6
+llc_bank,bench_idle_start_ns,6435.6
+llc_bank,bench_load_end_ns,5640.6
+llc_bank,bench_load_start_ns,3140.6
 llc_bank,bench_requests_per_kcycle,1000
 llc_bank,cell_area_um2,7750.51
 llc_bank,core_area_um2,61619.4
@@ -18,10 +18,10 @@ llc_bank,synth_cells,29056
 llc_bank,timed_endpoints,84068
 llc_bank,wire_length_um,773013
 llc_slice,bench_hit_latency_cycles,10
-llc_slice,bench_idle_end_ns,8900.6
-llc_slice,bench_idle_start_ns,6150.6
-llc_slice,bench_load_end_ns,5383.1
-llc_slice,bench_load_start_ns,2883.1
+llc_slice,bench_idle_end_ns,9185.6
+llc_slice,bench_idle_start_ns,6435.6
+llc_slice,bench_load_end_ns,5640.6
+llc_slice,bench_load_start_ns,3140.6
 llc_slice,bench_requests_per_kcycle,1000
 llc_slice,cell_area_um2,20016.5
 llc_slice,core_area_um2,335760
