@@ -3,7 +3,8 @@
 module slice_reset_tb;
 
   localparam RESET_NS = 50;
-  localparam SWEEP_LIMIT = 300;
+  // 200 pclk cycles of 10 ns: the readies wait for the sweep and for the resend of the configuration
+  localparam READY_LIMIT = 1600;
   localparam SETTLE_CYCLES = 32;
 
   reg clk = 1'b0;
@@ -66,7 +67,7 @@ module slice_reset_tb;
 
   wire [6:0] control = {mesh_req_ready, mesh_wr_ready, mesh_rsp_valid, mem_miss_valid, mem_fill_ready,
                         apb_pready, apb_pslverr};
-  wire sweep_done = mesh_req_ready === 1'b1 && mesh_wr_ready === 1'b1 && mem_fill_ready === 1'b1;
+  wire ports_open = mesh_req_ready === 1'b1 && mesh_wr_ready === 1'b1 && mem_fill_ready === 1'b1;
 
   function [127:0] control_name;
     input integer index;
@@ -82,7 +83,7 @@ module slice_reset_tb;
   endfunction
 
   integer cycle;
-  integer sweep_cycles;
+  integer ready_cycles;
   integer unknown;
   integer k;
 
@@ -100,7 +101,7 @@ module slice_reset_tb;
 
   initial begin
     unknown = 0;
-    sweep_cycles = -1;
+    ready_cycles = -1;
 
     // both resets together for the minimum length
     #(RESET_NS);
@@ -108,21 +109,21 @@ module slice_reset_tb;
     presetn = 1'b1;
     $display("rst_n and presetn released after %0.3f ns low", $realtime);
 
-    // every control output known at each clk cycle until the sweep has ended
-    for (cycle = 0; cycle < SWEEP_LIMIT + SETTLE_CYCLES; cycle = cycle + 1) begin
+    // every control output known at each clk cycle until the readies have risen
+    for (cycle = 0; cycle < READY_LIMIT + SETTLE_CYCLES; cycle = cycle + 1) begin
       @(negedge clk);
       check_control;
-      if (sweep_cycles < 0 && sweep_done)
-        sweep_cycles = cycle + 1;
-      if (sweep_cycles >= 0 && cycle >= sweep_cycles + SETTLE_CYCLES)
-        cycle = SWEEP_LIMIT + SETTLE_CYCLES;
+      if (ready_cycles < 0 && ports_open)
+        ready_cycles = cycle + 1;
+      if (ready_cycles >= 0 && cycle >= ready_cycles + SETTLE_CYCLES)
+        cycle = READY_LIMIT + SETTLE_CYCLES;
     end
 
-    $display("sweep: the west and fill readies high after %0d cycles", sweep_cycles);
+    $display("readies: the west and fill readies high after %0d cycles", ready_cycles);
     $display("control outputs: mesh_req_ready %b mesh_wr_ready %b mesh_rsp_valid %b mem_miss_valid %b mem_fill_ready %b apb_pready %b apb_pslverr %b",
              mesh_req_ready, mesh_wr_ready, mesh_rsp_valid, mem_miss_valid, mem_fill_ready, apb_pready, apb_pslverr);
-    if (sweep_cycles < 0 || sweep_cycles > SWEEP_LIMIT) begin
-      $display("FAIL the sweep did not end within %0d cycles", SWEEP_LIMIT);
+    if (ready_cycles < 0 || ready_cycles > READY_LIMIT) begin
+      $display("FAIL the readies did not rise within %0d cycles", READY_LIMIT);
       unknown = unknown + 1;
     end
     if (unknown != 0) begin
