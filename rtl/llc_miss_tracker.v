@@ -33,7 +33,10 @@ module llc_miss_tracker (
   output reg  [23:0]  ring_busy,
   output reg  [23:0]  ring_fills,
   output reg  [23:0]  ring_samples,
-  output reg  [15:0]  ring_cost
+  output reg  [15:0]  ring_cost,
+  output reg          expire_valid,
+  output reg  [5:0]   expire_id,
+  output reg  [3:0]   expire_pid
 );
 
   // Each count is split into a low part per ID, counted at once, and an upper part in a
@@ -68,6 +71,8 @@ module llc_miss_tracker (
 
   reg  [31:0] entry_valid;
   wire [4:0]  entry_tag [0:31];
+  wire [2:0]  entry_step [0:31];
+  reg  [18:0] wait_count;
   wire [4:0]  issue_entry;
   wire [4:0]  fill_entry;
   wire [4:0]  fill_entry_tag;
@@ -219,6 +224,7 @@ module llc_miss_tracker (
     for (e = 0; e < 32; e = e + 1) begin : g_entry
       wire      entry_clk;
       reg [4:0] tag;
+      reg [2:0] step;
 
       llc_clock_gate u_gate (
         .clk         (clk),
@@ -229,11 +235,58 @@ module llc_miss_tracker (
 
       always @(posedge entry_clk) begin
         tag <= {issue_id_r[0], issue_pid_r};
+        step <= wait_count[18:16];
       end
 
       assign entry_tag[e] = tag;
+      assign entry_step[e] = step;
     end
   endgenerate
+
+  // Each miss waits for its fill for a bounded time, counted in steps of 65536 cycles by a count that
+  // runs while any miss waits. An entry keeps the step in which its miss left, and a miss still waiting
+  // three steps later is reported to the fill steering, which ends it with a poisoned fill; the lowest
+  // such entry is reported first, and again until its fill has passed.
+  reg  [4:0]  over_entry;
+  wire [31:0] wait_over;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      wait_count <= 19'd0;
+    end else if (|entry_valid) begin
+      wait_count <= wait_count + 19'd1;
+    end
+  end
+
+  generate
+    for (e = 0; e < 32; e = e + 1) begin : g_wait
+      wire [2:0] steps = wait_count[18:16] - entry_step[e];
+
+      assign wait_over[e] = entry_valid[e] & (steps >= 3'd3);
+    end
+  endgenerate
+
+  always @(*) begin
+    over_entry = 5'd0;
+    for (i = 31; i >= 0; i = i - 1) begin
+      if (wait_over[i]) begin
+        over_entry = i[4:0];
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      expire_valid <= 1'b0;
+    end else begin
+      expire_valid <= |wait_over;
+    end
+  end
+
+  always @(posedge clk) begin
+    expire_id <= {over_entry, entry_tag[over_entry][4]};
+    expire_pid <= entry_tag[over_entry][3:0];
+  end
 
   // per-ID increments of this cycle
   always @(*) begin

@@ -32,6 +32,9 @@ module llc_partition_ctrl (
   input  wire         fill_done_valid,
   input  wire [5:0]   fill_done_id,
   input  wire [3:0]   fill_done_pid,
+  output wire         expire_valid,
+  output wire [5:0]   expire_id,
+  output wire [3:0]   expire_pid,
   input  wire [3:0]   tag_err_valid,
   input  wire [3:0]   tag_err_double,
   input  wire [23:0]  tag_err_set,
@@ -314,7 +317,10 @@ module llc_partition_ctrl (
     .ring_busy              (ring_busy),
     .ring_fills             (ring_fills),
     .ring_samples           (ring_samples),
-    .ring_cost              (ring_cost)
+    .ring_cost              (ring_cost),
+    .expire_valid           (expire_valid),
+    .expire_id              (expire_id),
+    .expire_pid             (expire_pid)
   );
 
   // interval end: snapshot, estimates, allocation; the first interval and the ports wait for the resend

@@ -136,6 +136,9 @@ module llc_slice (
   wire [3:0]    fill_done_pid;
   wire          fill_header_err_valid;
   wire [5:0]    fill_header_err_id;
+  wire          expire_valid;
+  wire [5:0]    expire_id;
+  wire [3:0]    expire_pid;
 
   // reset synchronizers
   wire clk_rst_n;
@@ -304,9 +307,9 @@ module llc_slice (
     .scan_en               (scan_en),
     .bank_init_done        (bank_init_done),
     .sweep_done            (sweep_done),
-    .miss_issue_valid      (miss_issue_valid),
-    .miss_issue_id         (miss_issue_id),
-    .miss_issue_pid        (miss_issue_pid),
+    .expire_valid          (expire_valid),
+    .expire_id             (expire_id),
+    .expire_pid            (expire_pid),
     .mem_fill_valid        (mem_fill_valid),
     .mem_fill_ready        (mem_fill_ready),
     .mem_fill_data         (mem_fill_data),
@@ -358,6 +361,9 @@ module llc_slice (
     .fill_done_valid       (fill_done_valid),
     .fill_done_id          (fill_done_id),
     .fill_done_pid         (fill_done_pid),
+    .expire_valid          (expire_valid),
+    .expire_id             (expire_id),
+    .expire_pid            (expire_pid),
     .tag_err_valid         (tag_err_valid),
     .tag_err_double        (tag_err_double),
     .tag_err_set           (tag_err_set),
