@@ -257,7 +257,8 @@ clock pins, and the tree of the top's own registers is delayed until they
 see the clock together with the banks' registers (*Slice specification*,
 section Clocks, resets and scan). ``pclk`` clocks only the APB registers, the
 ``pclk`` side of the handshakes and its own reset synchronizer, all in the
-top.
+top. Its trunk to the sixteen WAYMASK clock gates runs on M6 and M7 like
+that of ``clk``.
 
 The timing views of the slice count from its clock pins. The chip clock
 tree must deliver ``clk`` to the pin early enough that the registers of the

@@ -250,9 +250,11 @@ Clocks, resets and scan
 
 ``clk`` enters at the middle of the north edge and runs down the north
 channel on M7 to a root at the centre of the band, then on M6 along the band
-to the four partition clock pins and the top's clock gates. In each
-partition the trunk runs from the clock pin on M5 and M6 to the bank gate
-and to every clock gate below it. Clock buffers and gates are LVT cells.
+to the four partition clock pins and the top's clock gates. ``pclk`` enters
+beside it and runs on M6 and M7 through the north-edge buffer and the
+channel's repeaters to the sixteen WAYMASK clock gates. In each partition
+the trunk runs from the clock pin on M5 and M6 to the bank gate and to
+every clock gate below it. Clock buffers and gates are LVT cells.
 Leaf nets below the last gate may use any layer.
 
 The latency budget is about 290 ps from the ``clk`` pin to a partition clock
