@@ -73,6 +73,30 @@ Figures that rest on the bank's abstract or on the SRAM macros' typical
 timing views are estimates; *Integration notes*, section Estimates, lists
 them.
 
+Faults of release 1.0
+---------------------
+
+Four faults were found in release 1.0 after it was declared. Its RTL, its
+layout and its views have all four.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault
+     - seen at the ports or in the layout
+   * - a fill lost to an uncorrectable header or to a partition ID that differs
+     - its READ is never answered, and its MSHR and line stay outstanding until ``rst_n``, so eight such fills stop a bank
+   * - a bad request header that waits behind an older request
+     - the readies fall only once the older request moves on, so a later beat can still pair with an older WRITE, and a request taken in between is dropped with no response
+   * - the configuration after ``rst_n`` alone
+     - for up to about 160 cycles after the readies rise, requests are looked up under the reset configuration (ALLOC_EN 1, every mask 0xFFFF) while APB shows another
+   * - the ``pclk`` trunk
+     - its nets to the sixteen WAYMASK clock gates run on M2 to M5, off the trunk layers, and the trunk check left them out
+
+The RTL, the bench and the flow of later commits mend all four (runs
+``function_5``, ``top_route_10`` and ``top_route_11``); their layout is
+not part of release 1.0.
+
 Figures of the release run
 --------------------------
 

@@ -1,5 +1,5 @@
 Function 5: bench cases for the lost fill, the late header stop and the configuration after rst_n
-================================================================================================
+=================================================================================================
 
 Three faults of release 1.0 each got a bench case that fails on the RTL of
 release 1.0 (commit 9e23496) and passes on the mended RTL. Each case is
@@ -43,22 +43,15 @@ earlier use, which had let two waits of the bench return at once after
 Sign-off's function groups
 --------------------------
 
-``signoff run signoff/llc_slice.toml -j 2 --only
-lock,design,bench,coverage,mutants`` on the mended RTL with these cases
-(before the step check below): bench 16 of 16, coverage 3 of 3, mutants 2
-of 2, with 27 of 30 caught and one proved equivalent in the all-module draw
-and 19 of 20 in the control draw. The survivors:
+``signoff run signoff/llc_slice.toml -j 3 --only
+lock,design,bench,coverage,mutants`` on the RTL of commit ce62ec1, in
+which the miss tracker keeps the wait of each miss: bench 16 of 16,
+coverage 3 of 3, mutants 2 of 2, with 28 of 30 caught and one proved
+equivalent in the all-module draw and 19 of 20 in the control draw. The
+mutants drawn in the fill steering's made fill, its port ready and the
+ingress were caught. The survivors:
 
-- 5, bit 10 of the wait count inverted at its adder, ends each lost-fill
-  miss 1,024 cycles early, inside the window that the specification gave.
-  The Fill section now states the count (steps of 65,536 cycles of waiting
-  since ``rst_n``, the end at the third step after the message), and the
-  bench keeps the same count and fails a miss that ends elsewhere. A copy
-  of ``rtl/llc_fill_steer.v`` with this mutant made by hand fails
-  ``ecc_data`` with ``answered at wait count 195595, not at the third step
-  after its message (196608)``. The mutant check was not run again after
-  this case.
-- 9, a syndrome bit of the upper data half's decoder, cannot be seen: the
+- 8, a syndrome bit of the upper data half's decoder, cannot be seen: the
   injection register reaches the lower half only.
 - 23 holds the INJECT decode of the ``clk`` configuration at 1, so every
   message of the resend or of a WAYMASK write also loads the injection
@@ -66,6 +59,18 @@ and 19 of 20 in the control draw. The survivors:
   changes no port; this is reasoning, not a proof, and the check's own
   proof did not decide within its time.
 - 101 holds a bank's clock gate open and changes power only.
+
+An earlier run of the same groups, on the wait table that the fill
+steering first had (commit 21e9955, run ``top_route_10``), left a fourth
+survivor: bit 10 of the wait count inverted at its adder ended each
+lost-fill miss 1,024 cycles early, inside the window that the
+specification then gave. The Fill section now states the count (steps of
+65,536 cycles of waiting since ``rst_n``, the end at the third step after
+the message), and the bench keeps the same count and fails a miss that
+ends elsewhere. A copy of that design with the mutant made by hand failed
+``ecc_data`` with ``answered at wait count 195595, not at the third step
+after its message (196608)``. In the tracker's 19-bit count the same
+inversion moves no step boundary.
 
 The ``ecc_data`` run takes 11 s in Verilator with the added case (6.9 s
 with the case before the step check, 4.7 s before the case), and the twelve
