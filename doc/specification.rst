@@ -557,8 +557,11 @@ synthesized netlist, at most 1.5 times the locked figure.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 39a4a49. The freeze declared at d997f22 was
-lifted once, for the reset synchronizers: their asynchronous clear let a
-falling reset reach the synchronous reset logic in mid-cycle, which the
-crossing check reports and no layout change can mend. Later changes to the
-design are made in the layout flow, or as an ECO on the frozen design.
+The RTL is frozen at commit ce62ec1. The freeze declared at d997f22 was
+lifted for the reset synchronizers: their asynchronous clear let a falling
+reset reach the synchronous reset logic in mid-cycle, which the crossing
+check reports and no layout change can mend. The freeze declared at
+39a4a49 was lifted for four faults found in release 1.0 (the lost fill,
+the late header stop, the configuration after ``rst_n`` and the ``pclk``
+trunk), three of which only the RTL can mend. Later changes to the design
+are made in the layout flow, or as an ECO on the frozen design.
