@@ -45,3 +45,5 @@ top_route_9,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277751,ECO stage 
 release_1,2026-12-25,llc_bank,route,23.9,0.0,6.8,0,0,65276,36691,clean run for release 1.0 from an empty build folder; the layout of bank_route_6 byte for byte; sign-off against the release bars SIGNOFF PASS
 release_1,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277751,clean run for release 1.0; the layout of top_route_9 byte for byte; own checks all pass; sign-off against the release bars SIGNOFF FAIL with 28 groups passed and only the two pending items failing (placement and lvs)
 tap_probe,2026-12-25,llc_slice,route,-194.6,not read,not read,not read,0,not read,not read,probe with the banks' tap master at the top (three threads); not closed; setup at global route; the sign-off's lvs group 7 of 7; the ECO stage stopped on a dont-touch trunk buffer
+top_route_10,2026-12-26,llc_slice,route,15.0,not read,7.3,0,0,not read,not read,first top with the four repairs and the wait table in the fill steering; same placement on four and six threads; 79 pins over the slew limit at SS after the ECO stage; sign-off size 54969 cells over 54000; not closed
+top_route_11,2026-12-26,llc_slice,route,-59.5,not read,8.8,0,0,not read,not read,the four repairs with the wait stamp in the miss tracker; setup +35.3 ps before the ECO stage and -59.5 ps after it on the shadow-tag loop; 46 pins over the slew limit at SS; clock slew 60.3 ps; pclk trunk 0 segments off M6-M7; bank sign-off SIGNOFF PASS on the same build; not closed
