@@ -774,7 +774,7 @@ misses of the layout of run ``top_route_11``, which is not closed.
    * - ``llc_slice:placement:legal``
      - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7, in the whole runs on top_route_8 and top_route_9, in the release run release_1, and in the run on top_route_11); it fails on a fence member that stands high above row lines of the die that hold no row at all (here clk_trunk_entry in the north edge fence, on row 2179 of 2,184, where rows stand on 647 lines), and the test case tests/cases/placement_fence_row_gap, one inverter in a fence on the first row above a gap of six empty lines, stops the timer that the sign-off command calls with the same error, while the case passes with the fence removed, with the gap filled, with the gap cut to three lines or with rows on the gap's lines beside the fence, and the router's check passes it (make placement-reproduce, run placement_reproduce). make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7, top_route_8, top_route_9 and release_1)
    * - ``llc_slice:lvs:wells``
-     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, and 7,248 in the release run release_1, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6); a probe top that places the banks' tap master (run tap_probe, not closed) passes the lvs group 7 of 7 with 0 n-wells untapped, so the fault can be avoided by a top layout with that master, which release 1.0 does not have
+     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, 7,248 in the release run release_1 and 7,240 in the run on top_route_11, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6); a probe top that places the banks' tap master (run tap_probe, not closed) passes the lvs group 7 of 7 with 0 n-wells untapped, so the fault can be avoided by a top layout with that master, which release 1.0 does not have
    * - ``llc_slice:electrical``
      - slew over 100 ps on 46 pins at SS (worst 301.6 ps at load_slew158288/A) and 31 at FF after the post-route ECO stage of run top_route_11, by the stage's own extraction, and in the sign-off's electrical group on that layout 46 pins at SS, 33 at TT and 32 at FF in every mode (worst 295.7 ps at load_slew158288/A); the pins are on nets of the miss channel, the response path and the shadow-tag macros' inputs that cross the shadow-tag macros in the band's middle, where no buffer can stand (130 to 190 um of wire for about 80 um between the pins); the top of the four repairs is not closed
    * - ``llc_slice:slack``
