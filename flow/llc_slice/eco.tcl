@@ -236,6 +236,23 @@ proc eco_place_and_route {snapshot} {
       }
       eco_detailed_route
     }
+
+    # On run top_route_11 the markers' own nets, routed again twice, left 33 and then 39 markers, and the
+    # whole top routed again came out with 109 pins over the slew limit, against 25 on run top_route_8
+    # after an incremental route. So before that, every net with wire within 1 um of a marker loses it,
+    # then within 2 um, which gives the router room where the markers stand (at 3 um, one marker at a
+    # shadow-tag macro's edge took 434 nets).
+    for {set retry 1} {$retry <= 2 && [eco_violation_count $drc_report] > 0} {incr retry} {
+      set nets [eco_window_nets $drc_report [expr {double($retry)}]]
+      puts "eco route: [eco_violation_count $drc_report] violations left, the wires of [llength $nets] nets\
+        within $retry um of them taken off"
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      eco_detailed_route
+    }
     if {[eco_violation_count $drc_report] > 0} {
       set count 0
       foreach net [$::block getNets] {
@@ -302,6 +319,73 @@ proc eco_violation_nets {report} {
     }
   }
   close $channel
+  return $nets
+}
+
+# a net loses its wire, and one load pin is taken off and put on again, since the global router plans a
+# net again only once its pins change; the dont-touch marks of the net and of the pin's cell are kept
+proc eco_replan {net} {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set inst [$iterm getInst]
+      set net_held [$net isDoNotTouch]
+      set inst_held [$inst isDoNotTouch]
+      $net setDoNotTouch 0
+      $inst setDoNotTouch 0
+      $iterm disconnect
+      $iterm connect $net
+      $inst setDoNotTouch $inst_held
+      $net setDoNotTouch $net_held
+      return
+    }
+  }
+  error "eco: net [$net getName] has no input pin"
+}
+
+# the signal nets with a wire segment or via within margin microns of a marker in the router's report
+proc eco_window_nets {report margin} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set windows {}
+  set channel [open $report]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\)} $line -> x0 y0 x1 y1]} {
+      lappend windows [list [expr {round(($x0 - $margin) * $dbu)}] [expr {round(($y0 - $margin) * $dbu)}] \
+        [expr {round(($x1 + $margin) * $dbu)}] [expr {round(($y1 + $margin) * $dbu)}]]
+    }
+  }
+  close $channel
+  if {[llength $windows] != [eco_violation_count $report]} {
+    error "eco route: [eco_violation_count $report] markers but [llength $windows] boxes read in $report"
+  }
+  set nets {}
+  set shape [odb::dbShape]
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin [$net getWire]
+    set hit 0
+    while {!$hit && [$iterator next $shape]} {
+      set sx0 [$shape xMin]
+      set sy0 [$shape yMin]
+      set sx1 [$shape xMax]
+      set sy1 [$shape yMax]
+      foreach window $windows {
+        lassign $window wx0 wy0 wx1 wy1
+        if {$sx0 <= $wx1 && $sx1 >= $wx0 && $sy0 <= $wy1 && $sy1 >= $wy0} {
+          set hit 1
+          break
+        }
+      }
+    }
+    if {$hit} {
+      lappend nets $net
+    }
+  }
   return $nets
 }
 
@@ -393,6 +477,21 @@ foreach inst [$block getInsts] {
 remove_fillers
 source [file join $flow_dir llc_slice route_layers.tcl]
 
+# The trunk's last station drives both side roots over about 120 um of M7, the only trunk net into the
+# band on the default rule. On run top_route_11 the roots' inputs read 60.3 and 60.1 ps of slew against
+# the clock limit of 60 ps (60.0 on top_route_9). The band trunk's wide rule, which halves a wire's
+# resistance, goes on it here, and the net is routed again in the first round. That happens after the
+# round's repairs, which then still time the clock on its extracted wire: its wire is taken off, and a
+# root's input pin is taken off and put on again, so that the global router plans it anew.
+set station_net [[[$block findInst clk_trunk_station] findITerm Y] getNet]
+set station_rule [$block findNonDefaultRule clk_trunk_wide]
+if {$station_rule eq "NULL"} {
+  error "eco: no rule clk_trunk_wide in the database"
+}
+$station_net setNonDefaultRule $station_rule
+set widened_nets [list $station_net]
+puts "eco trunk: [$station_net getName] on the rule clk_trunk_wide"
+
 # Slew, capacitance and fanout are repaired with scan_en free on the extracted wires, at the slow
 # corner, where slews are largest. The repair sees the nets that it makes only as estimates until they
 # are routed, so it aims at 80 ps of the 100 ps limit. The extraction itself needs no margin: on run
@@ -414,6 +513,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
   eco_constraints func slow 0
   eco_step repair_timing_$round {
     repair_timing -setup -setup_margin [expr {max(0.0, [dict get $timing_before setup_func_slow])}] -repair_tns 0
+  }
+  # after the repairs, which thus see the clock on its extracted wire
+  if {$round == 1} {
+    foreach net $widened_nets {
+      eco_replan $net
+    }
   }
   eco_place_and_route $snapshot
 
@@ -437,17 +542,38 @@ for {set round 1} {$round <= $rounds} {incr round} {
   }
 }
 
-# pins still over the slew limit get stronger drivers, in two rounds at most
-for {set round 1} {$round <= 2 && $violations == 0} {incr round} {
+# Correction rounds, three at most: the pins still over the slew limit get stronger drivers, and where
+# setup at SS is below zero, setup repair runs on the extracted wires in the same round, before its
+# route. On run top_route_11 the second of two rounds that only strengthened left 46 pins over the limit
+# and took setup at SS from above zero to -59.5 ps, on a path whose macro output net the full route of
+# the first round had led round the shadow-tag row (245 um of wire between pins 116 um apart); the
+# stage read setup only at its end. Setup is now read after every route.
+set timing_round [eco_timing_report round_1]
+for {set round 1} {$round <= 3 && $violations == 0} {incr round} {
   set pins [lsort -unique [concat $::eco_pins($slew_label,slow) $::eco_pins($slew_label,fast)]]
-  if {[llength $pins] == 0} {
+  set setup [dict get $timing_round setup_func_slow]
+  if {[llength $pins] == 0 && $setup >= 0} {
     break
   }
   remove_fillers
   eco_constraints func slow 1
   set snapshot [eco_snapshot]
   global_route -start_incremental
-  if {[eco_strengthen $pins] == 0} {
+  set edits 0
+  if {[llength $pins] > 0} {
+    incr edits [eco_strengthen $pins]
+  }
+  if {$setup < 0} {
+    # scan_en held, as in the first round; buffers are kept, so that hold cells stay, no placed cell
+    # moves, and the clock tree is left to the tree's own stages
+    eco_constraints func slow 0
+    eco_step repair_timing_correction_$round {
+      repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -skip_cell_moves \
+        -skip_last_gasp
+    }
+    incr edits
+  }
+  if {$edits == 0} {
     global_route -end_incremental
     filler_placement $::fill_masters
     global_connect
@@ -455,11 +581,12 @@ for {set round 1} {$round <= 2 && $violations == 0} {incr round} {
   }
   eco_place_and_route $snapshot
   set violations [route_violations $report_dir/5_route_drc.rpt]
-  eco_step extract_strengthen_$round {
+  eco_step extract_correction_$round {
     eco_extract [expr {$violations > 0}]
   }
-  set slew_label strengthen_$round
+  set slew_label correction_$round
   set slew_after [eco_slew_report $slew_label]
+  set timing_round [eco_timing_report $slew_label]
 }
 set timing_after [eco_timing_report after]
 
