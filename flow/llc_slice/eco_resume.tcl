@@ -1,0 +1,78 @@
+# Further correction rounds on the database that the ECO stage wrote, as a stage of its own. On run
+# top_route_12 that stage's three correction rounds took the pins over the slew limit at SS from 84 to
+# 47, 21 and 11; its second round, which only strengthened drivers, took setup at SS from +30.0 to
+# -34.7 ps, and its third repaired it to +17.1 ps. Each round here strengthens the drivers of the pins
+# still over the limit and repairs setup at SS towards 20 ps in the same round, ahead of its route, so
+# that the route does not leave setup below zero.
+#
+# The ECO stage's script is read in three parts and run here unchanged: its procedures and loading, its
+# extraction and reports of the layout and the routing set-up, and, after these rounds, its hold repair,
+# write and summary. Its first round and its own correction rounds are left out.
+set eco_script [file join [file dirname [file normalize [info script]]] eco.tcl]
+set channel [open $eco_script]
+set eco_text [read $channel]
+close $channel
+proc eco_part {text from to} {
+  set start [expr {$from eq "" ? 0 : [string first $from $text]}]
+  set end [expr {$to eq "" ? [string length $text] : [string first $to $text]}]
+  if {$start < 0 || $end < 0 || $end <= $start} {
+    error "eco resume: the ECO stage's script has no part from '$from' to '$to'"
+  }
+  return [string range $text $start [expr {$end - 1}]]
+}
+set eco_head [eco_part $eco_text "" "\n# misses and timing on the routed layout\n"]
+set eco_setup [eco_part $eco_text "\n# misses and timing on the routed layout\n" "\n# The trunk's last station"]
+set eco_tail [eco_part $eco_text "\nset timing_after \[eco_timing_report after\]\n" ""]
+eval $eco_head
+eval $eco_setup
+
+# the database is the routed output of the ECO stage, which failed on any router violation
+set violations 0
+set slew_label before
+set slew_after $slew_before
+set timing_round $timing_before
+set rounds 4
+set filled 0
+for {set round 1} {$round <= $rounds && $violations == 0} {incr round} {
+  set pins [lsort -unique [concat $::eco_pins($slew_label,slow) $::eco_pins($slew_label,fast)]]
+  set setup [dict get $timing_round setup_func_slow]
+  if {[llength $pins] == 0 && $setup >= 0} {
+    break
+  }
+  set filled 0
+  remove_fillers
+  eco_constraints func slow 1
+  set snapshot [eco_snapshot]
+  global_route -start_incremental
+  set strengthened [expr {[llength $pins] > 0 ? [eco_strengthen $pins] : 0}]
+  if {$strengthened == 0 && $setup >= 0} {
+    global_route -end_incremental
+    filler_placement $::fill_masters
+    global_connect
+    set filled 1
+    break
+  }
+  # scan_en held; buffers are kept, so that hold cells stay, no placed cell moves, and the clock tree is
+  # left to the tree's own stages
+  eco_constraints func slow 0
+  eco_step repair_timing_resume_$round {
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_cell_moves -skip_last_gasp
+  }
+  eco_place_and_route $snapshot
+  set filled 1
+  set violations [route_violations $report_dir/5_route_drc.rpt]
+  eco_step extract_resume_$round {
+    eco_extract [expr {$violations > 0}]
+  }
+  set slew_label resume_$round
+  set slew_after [eco_slew_report $slew_label]
+  set timing_round [eco_timing_report $slew_label]
+}
+
+# the set-up took the fillers out: with no round routed, they go back
+if {!$filled} {
+  filler_placement $::fill_masters
+  global_connect
+}
+
+eval $eco_tail
