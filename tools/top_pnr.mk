@@ -103,7 +103,7 @@ TOP_ECO_SPEF ?= $(TOP_ECO)/5_4_eco.spef
 TOP_MIN_LAYER := $(shell sed -n 's/^export MIN_ROUTING_LAYER = //p' $(TOP_CONFIG))
 TOP_MIN_CLK_LAYER := $(shell sed -n 's/^export MIN_CLK_ROUTING_LAYER = //p' $(TOP_CONFIG))
 TOP_HOLD_MARGIN := $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(TOP_CONFIG))
-TOP_ECO_ENV = ECO_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_ODB_OUT=$(TOP_RESULTS)/5_route.odb ECO_SDC=$(TOP_SDC) \
+TOP_ECO_ENV = ECO_ODB=$(TOP_RESULTS)/5_3_fillcell.odb ECO_ODB_OUT=$(TOP_RESULTS)/5_4_eco.odb ECO_SDC=$(TOP_SDC) \
 	ECO_SLOW_LIBS="$(TOP_SS_LIBS)" ECO_FAST_LIBS="$(TOP_FF_LIBS)" ECO_SPEF=$(TOP_ECO_SPEF) \
 	ECO_RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 LLC_DERATE_DIR=$(DERATE_DIR) REPORTS_DIR=$(TOP_ECO) \
@@ -115,7 +115,7 @@ TOP_ECO_SCRIPTS = $(addprefix $(LLC_ROOT)/flow/,llc_slice/eco.tcl llc_slice/rout
 	common/trunk_nets.tcl common/route_finish.tcl) $(LLC_ROOT)/tools/route_net_layers.tcl
 
 # slew repair on the extracted routed layout with scan_en free, as an ECO on the router's database after
-# fill; its result replaces the copy 5_route.odb that the finish reads, and a scan-enable pin over the
+# fill; its result, 5_4_eco.odb, goes to the further rounds below, and a scan-enable pin over the
 # slew limit or a violation left by the router fails the stage
 top-eco: top-route
 	$(call top_stage,eco,$(TOP_ECO_SCRIPTS) $(TOP_SDC) $(TOP_VIEWS),$(TOP_STAMPS)/route.key,\
@@ -125,9 +125,25 @@ top-eco: top-route
 		grep -E "^eco (summary|step|cells|failed)" $(TOP_LOGS)/5_4_eco.log; \
 		test $$status -eq 0 && grep -q "^eco summary router violations: 0$$" $(TOP_LOGS)/5_4_eco.log)
 
+# further correction rounds of the ECO on its own routed database, with its procedures; the result is
+# the copy 5_route.odb that the finish reads, and the stage fails as the ECO stage does
+TOP_ECO_RESUME := $(TOP_BUILD)/eco_resume
+TOP_ECO_RESUME_ENV = $(subst ECO_ODB=$(TOP_RESULTS)/5_3_fillcell.odb,ECO_ODB=$(TOP_RESULTS)/5_4_eco.odb,\
+	$(subst ECO_ODB_OUT=$(TOP_RESULTS)/5_4_eco.odb,ECO_ODB_OUT=$(TOP_RESULTS)/5_route.odb,\
+	$(subst ECO_SPEF=$(TOP_ECO_SPEF),ECO_SPEF=$(TOP_ECO_RESUME)/5_5_eco_resume.spef,\
+	$(subst REPORTS_DIR=$(TOP_ECO),REPORTS_DIR=$(TOP_ECO_RESUME),$(TOP_ECO_ENV)))))
+
+top-eco-resume: top-eco
+	$(call top_stage,eco_resume,$(LLC_ROOT)/flow/llc_slice/eco_resume.tcl,$(TOP_STAMPS)/eco.key,\
+		mkdir -p $(TOP_ECO_RESUME) && \
+		cd $(LLC_ROOT) && env $(TOP_ECO_RESUME_ENV) $(OPENROAD_EXE) -no_init -threads $(TOP_NUM_CORES) -exit \
+			$(LLC_ROOT)/flow/llc_slice/eco_resume.tcl > $(TOP_LOGS)/5_5_eco_resume.log 2>&1; status=$$?; \
+		grep -E "^eco (summary|step|cells|failed)" $(TOP_LOGS)/5_5_eco_resume.log; \
+		test $$status -eq 0 && grep -q "^eco summary router violations: 0$$" $(TOP_LOGS)/5_5_eco_resume.log)
+
 # the final views, with the bank's layout merged into the top's
-top-final: top-eco bank-final
-	$(call top_stage,final,$(TOP_CONFIG) $(LLC_ROOT)/flow/llc_slice/final_report.tcl $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/eco.key,\
+top-final: top-eco-resume bank-final
+	$(call top_stage,final,$(TOP_CONFIG) $(LLC_ROOT)/flow/llc_slice/final_report.tcl $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/eco_resume.key,\
 		$(TOP_ORFS_MAKE) BANK_LAYOUT_DIR=$(BANK_FINAL) do-finish do-gds && \
 		mkdir -p $(TOP_FINAL) && \
 		cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP_TOP).def && \
