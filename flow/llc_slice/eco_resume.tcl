@@ -26,6 +26,70 @@ set eco_tail [eco_part $eco_text "\nset timing_after \[eco_timing_report after\]
 eval $eco_head
 eval $eco_setup
 
+# a drive strength in a cell name: 2 is 2, p5 is 0.5, 1p5 is 1.5
+proc eco_drive {text} {
+  return [expr {double([string map {p .} [expr {[string index $text 0] eq "p" ? "0$text" : $text}]])}]
+}
+
+# Pins whose driver is a gate, which the strengthening leaves as they are: the gate becomes the strongest
+# cell of its function and threshold voltage that has a layout and that the flow may use, and its net is
+# routed again. On run top_route_12 the first of these rounds left two such pins, the output of an
+# AO22x1 and the input that it drives, at 193 and 199 ps.
+proc eco_upsize_gates {pins} {
+  set resized [dict create]
+  foreach pin $pins {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco upsize: no pin $pin in the database"
+    }
+    set driver NULL
+    foreach net_iterm [[$iterm getNet] getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver $net_iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[$inst isDoNotTouch] || [dict exists $resized [$inst getName]] || [string match BUFx* $master]
+        || ![regexp {^([A-Z0-9]+)x([0-9p]+)_ASAP7_75t_([A-Z]+)$} $master -> function drive vt]} {
+      continue
+    }
+    set best ""
+    set best_drive [eco_drive $drive]
+    foreach cell [get_lib_cells */${function}x*_ASAP7_75t_$vt] {
+      set name [get_name $cell]
+      if {![regexp "^${function}x(\[0-9p\]+)_ASAP7_75t_$vt\$" $name -> other] || [[ord::get_db] findMaster $name] eq "NULL"} {
+        continue
+      }
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      if {!$banned && [eco_drive $other] > $best_drive} {
+        set best $name
+        set best_drive [eco_drive $other]
+      }
+    }
+    if {$best ne ""} {
+      dict set resized [$inst getName] $best
+      set net [$driver getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  dict for {name master} $resized {
+    replace_cell $name $master
+  }
+  puts "eco upsize: [dict size $resized] gates resized: $resized"
+  return [dict size $resized]
+}
+
 # the database is the routed output of the ECO stage, which failed on any router violation
 set violations 0
 set slew_label before
@@ -44,7 +108,7 @@ for {set round 1} {$round <= $rounds && $violations == 0} {incr round} {
   eco_constraints func slow 1
   set snapshot [eco_snapshot]
   global_route -start_incremental
-  set strengthened [expr {[llength $pins] > 0 ? [eco_strengthen $pins] : 0}]
+  set strengthened [expr {[llength $pins] > 0 ? [eco_strengthen $pins] + [eco_upsize_gates $pins] : 0}]
   if {$strengthened == 0 && $setup >= 0} {
     global_route -end_incremental
     filler_placement $::fill_masters
