@@ -1,10 +1,9 @@
 # Further correction rounds on the database that the ECO stage wrote, as a stage of its own. On run
 # top_route_12 that stage's three correction rounds took the pins over the slew limit at SS from 84 to
 # 47, 21 and 11; its second round, which only strengthened drivers, took setup at SS from +30.0 to
-# -34.7 ps, and its third repaired it to +17.1 ps. Each round here, six at most, strengthens the drivers
-# of the pins over 90 ps and repairs setup at SS towards 20 ps in the same round, ahead of its route, so
-# that the route does not leave setup below zero; the rounds end once no pin is over the limit of 100 ps
-# and setup is met.
+# -34.7 ps, and its third repaired it to +17.1 ps. Each round here strengthens the drivers of the pins
+# still over the limit and repairs setup at SS towards 20 ps in the same round, ahead of its route, so
+# that the route does not leave setup below zero.
 #
 # The ECO stage's script is read in three parts and run here unchanged: its procedures and loading, its
 # extraction and reports of the layout and the routing set-up, and, after these rounds, its hold repair,
@@ -91,26 +90,12 @@ proc eco_upsize_gates {pins} {
   return [dict size $resized]
 }
 
-# The pins over 90 ps, a tenth inside the slew limit, at both corners with scan_en free, from the timer's
-# list of violators under that limit, which the constraints then set back. On run top_route_12 the
-# second of these rounds, which strengthened only the pins over the limit, left 7 pins over it, 5 of
-# them new, on nets whose neighbours' new routes had pushed them over.
-proc eco_margin_pins {label} {
-  eco_constraints func slow 1
-  set_max_transition 90 [current_design]
-  foreach corner {slow fast} {
-    eco_slew_misses ${label}_margin $corner
-  }
-  eco_constraints func slow 1
-  return [lsort -unique [concat $::eco_pins(${label}_margin,slow) $::eco_pins(${label}_margin,fast)]]
-}
-
 # the database is the routed output of the ECO stage, which failed on any router violation
 set violations 0
 set slew_label before
 set slew_after $slew_before
 set timing_round $timing_before
-set rounds 6
+set rounds 4
 set filled 0
 for {set round 1} {$round <= $rounds && $violations == 0} {incr round} {
   set pins [lsort -unique [concat $::eco_pins($slew_label,slow) $::eco_pins($slew_label,fast)]]
@@ -120,10 +105,10 @@ for {set round 1} {$round <= $rounds && $violations == 0} {incr round} {
   }
   set filled 0
   remove_fillers
+  eco_constraints func slow 1
   set snapshot [eco_snapshot]
   global_route -start_incremental
-  set margin_pins [eco_margin_pins $slew_label]
-  set strengthened [expr {[llength $margin_pins] > 0 ? [eco_strengthen $margin_pins] + [eco_upsize_gates $margin_pins] : 0}]
+  set strengthened [expr {[llength $pins] > 0 ? [eco_strengthen $pins] + [eco_upsize_gates $pins] : 0}]
   if {$strengthened == 0 && $setup >= 0} {
     global_route -end_incremental
     filler_placement $::fill_masters
