@@ -1,9 +1,10 @@
 # Further correction rounds on the database that the ECO stage wrote, as a stage of its own. On run
 # top_route_12 that stage's three correction rounds took the pins over the slew limit at SS from 84 to
 # 47, 21 and 11; its second round, which only strengthened drivers, took setup at SS from +30.0 to
-# -34.7 ps, and its third repaired it to +17.1 ps. Each round here strengthens the drivers of the pins
-# still over the limit and repairs setup at SS towards 20 ps in the same round, ahead of its route, so
-# that the route does not leave setup below zero.
+# -34.7 ps, and its third repaired it to +17.1 ps. Each round here, six at most, strengthens the drivers
+# of the pins still over the limit and repairs setup at SS towards 20 ps in the same round, ahead of its
+# route, so that the route does not leave setup below zero. On that run the first two of these rounds
+# left 6 and then 7 pins over the limit, 5 of the 7 on nets that the routes had pushed over from below.
 #
 # The ECO stage's script is read in three parts and run here unchanged: its procedures and loading, its
 # extraction and reports of the layout and the routing set-up, and, after these rounds, its hold repair,
@@ -95,7 +96,7 @@ set violations 0
 set slew_label before
 set slew_after $slew_before
 set timing_round $timing_before
-set rounds 4
+set rounds 6
 set filled 0
 for {set round 1} {$round <= $rounds && $violations == 0} {incr round} {
   set pins [lsort -unique [concat $::eco_pins($slew_label,slow) $::eco_pins($slew_label,fast)]]
