@@ -34,10 +34,12 @@ proc eco_drive {text} {
 
 # Pins whose driver is a gate, which the strengthening leaves as they are: the gate becomes the strongest
 # cell of its function and threshold voltage that has a layout and that the flow may use, and its net is
-# routed again. On run top_route_12 the first of these rounds left two such pins, the output of an
-# AO22x1 and the input that it drives, at 193 and 199 ps.
+# routed again; a gate already at its strongest has its net held to its length. On run top_route_12 the
+# first of these rounds left two such pins, the output of an AO22x1 and the input that it drives, at 193
+# and 199 ps.
 proc eco_upsize_gates {pins} {
   set resized [dict create]
+  set held [dict create]
   foreach pin $pins {
     set iterm [$::block findITerm $pin]
     if {$iterm eq "NULL"} {
@@ -76,19 +78,29 @@ proc eco_upsize_gates {pins} {
         set best_drive [eco_drive $other]
       }
     }
+    set net [$driver getNet]
     if {$best ne ""} {
       dict set resized [$inst getName] $best
-      set net [$driver getNet]
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    } elseif {![dict exists $held [$net getName]]} {
+      # A gate already at its strongest drives a net that the routes have led round: on run top_route_12
+      # an AO22x2 drove 13 um between its pins through a route that read 118 and 133 ps. As the
+      # strengthening does for a long net, the router is asked to keep it within a quarter over its
+      # pins' box, and the global router plans it again.
+      set box [$net getTermBBox]
+      llc_net_max_length $net [expr {1.25 * ([$box dx] + [$box dy]) / double([$::block getDbUnitsPerMicron])}]
+      eco_replan $net
+      dict set held [$net getName] 1
     }
   }
   dict for {name master} $resized {
     replace_cell $name $master
   }
-  puts "eco upsize: [dict size $resized] gates resized: $resized"
-  return [dict size $resized]
+  puts "eco upsize: [dict size $resized] gates resized: $resized; [dict size $held] nets of gates at their\
+    strongest held to their length: [dict keys $held]"
+  return [expr {[dict size $resized] + [dict size $held]}]
 }
 
 # the database is the routed output of the ECO stage, which failed on any router violation
