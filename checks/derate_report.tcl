@@ -2,7 +2,11 @@ set ocv 0.05
 set cell_aging 0.07
 set clock_aging 0.04
 set macro_margin 0.10
-# the derate files carry three decimals, and the path reports three decimals of a picosecond
+# The derate files carry three decimals, and the path reports three decimals of a picosecond. Both the
+# derated delay and the delay without derates are rounded, so the factor read from them is off by up to
+# the rounding over the least delay without derates that it may stand for, times one plus the factor.
+# On a net of 0.554 ps in run top_route_11, 0.525 over 0.554 read 0.948 against 0.950, which a bound of
+# one rounding alone did not allow.
 set tolerance 0.0006
 set rounding 0.0005
 set least_delay 0.5
@@ -240,7 +244,7 @@ proc path_derates {text check} {
         }
         set factor [expr {$delay / $nominal}]
         incr checked
-        if {abs($factor - $expected) > $::tolerance + $::rounding / $nominal} {
+        if {abs($factor - $expected) > $::tolerance + $::rounding * (1.0 + $expected) / ($nominal - $::rounding)} {
             set mark differs
             incr differing
         } else {
