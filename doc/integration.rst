@@ -13,11 +13,11 @@ These notes describe the RTL and the flow of this commit, which mend four
 faults of release 1.0. Release 1.0 is the layout of run ``release_1``,
 built from a clean checkout; the release note gives what it signs off and
 the four faults it holds. The layout of this commit's RTL is that of run
-``top_route_11`` on the bank of ``bank_route_6``. There ``llc_bank`` is
-signed off, and ``llc_slice`` is not closed (flat setup -59.5 ps at SS, 46
-pins over the slew limit, clock slew 60.3 ps). Each figure below names the
-run that measured it, and the open items are listed at the end of these
-notes.
+``top_route_12`` on the bank of ``bank_route_6``. There ``llc_bank`` is
+signed off, and ``llc_slice`` is not closed (8 pins over the slew limit at
+SS in the sign-off's electrical group, and flat setup -8.0 ps at SS on one
+path into bank 2). Each figure below names the run that measured it, and
+the open items are listed at the end of these notes.
 
 Outline
 -------
@@ -658,13 +658,13 @@ estimate.
      - as reported
      - the macros' typical views with the derates above
    * - top's setup and hold in every mode and corner, by the sign-off command
-     - slack 72 of 72 items, setup +32.7 ps and hold +9.4 ps (``release_1``)
+     - slack 72 of 72 items, setup +32.7 ps and hold +9.4 ps (``release_1``); slack 72 of 72 items, setup +39.5 ps and hold +8.3 ps (``top_route_12``)
      - the bank's abstract and the macros' typical views
    * - top's setup in the flow's final report
      - +29.4 ps (``release_1``)
      - the bank's abstract and the macros' typical views
    * - flat setup and hold across both levels
-     - +7.8 ps and +6.7 ps (``release_1``)
+     - +7.8 ps and +6.7 ps (``release_1``); -8.0 ps and +8.8 ps (``top_route_12``), the setup miss on a path into bank 2, which timed on the bank's views is no worse than the ECO stages' worst of +25.9 ps
      - the macros' typical views, with both levels' netlists and extracted parasitics
    * - static drop of the top
      - 0.92% and 1.24% by the sign-off command with the banks' power, 1.22% and 1.55% by the own check (``release_1``)
@@ -761,10 +761,11 @@ Open items
 ----------
 
 The items below stand in ``signoff/pending`` with their figures. The first
-two, as of run ``release_1`` and again on ``top_route_11``, are faults of
+two, as of run ``release_1`` and again on ``top_route_12``, are faults of
 the sign-off command, with their reproduction, not of the design; the
 project's own check named in each stands in for it. The last two are
-misses of the layout of run ``top_route_11``, which is not closed.
+misses of the layout of run ``top_route_12``, which is not closed: the
+sign-off's electrical item and the project's own flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -772,10 +773,10 @@ misses of the layout of run ``top_route_11``, which is not closed.
    * - item
      - figure and cause
    * - ``llc_slice:placement:legal``
-     - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7, in the whole runs on top_route_8 and top_route_9, in the release run release_1, and in the run on top_route_11); it fails on a fence member that stands high above row lines of the die that hold no row at all (here clk_trunk_entry in the north edge fence, on row 2179 of 2,184, where rows stand on 647 lines), and the test case tests/cases/placement_fence_row_gap, one inverter in a fence on the first row above a gap of six empty lines, stops the timer that the sign-off command calls with the same error, while the case passes with the fence removed, with the gap filled, with the gap cut to three lines or with rows on the gap's lines beside the fence, and the router's check passes it (make placement-reproduce, run placement_reproduce). make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7, top_route_8, top_route_9 and release_1)
+     - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7, in the whole runs on top_route_8 and top_route_9, in the release run release_1, and in the runs on top_route_11 and top_route_12); it fails on a fence member that stands high above row lines of the die that hold no row at all (here clk_trunk_entry in the north edge fence, on row 2179 of 2,184, where rows stand on 647 lines), and the test case tests/cases/placement_fence_row_gap, one inverter in a fence on the first row above a gap of six empty lines, stops the timer that the sign-off command calls with the same error, while the case passes with the fence removed, with the gap filled, with the gap cut to three lines or with rows on the gap's lines beside the fence, and the router's check passes it (make placement-reproduce, run placement_reproduce). make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7, top_route_8, top_route_9 and release_1)
    * - ``llc_slice:lvs:wells``
-     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, 7,248 in the release run release_1 and 7,240 in the run on top_route_11, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6); a probe top that places the banks' tap master (run tap_probe, not closed) passes the lvs group 7 of 7 with 0 n-wells untapped, so the fault can be avoided by a top layout with that master, which release 1.0 does not have
+     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, 7,248 in the release run release_1 and 7,240 in the runs on top_route_11 and top_route_12, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6); a probe top that places the banks' tap master (run tap_probe, not closed) passes the lvs group 7 of 7 with 0 n-wells untapped, so the fault can be avoided by a top layout with that master, which release 1.0 does not have
    * - ``llc_slice:electrical``
-     - slew over 100 ps on 46 pins at SS (worst 301.6 ps at load_slew158288/A) and 31 at FF after the post-route ECO stage of run top_route_11, by the stage's own extraction, and in the sign-off's electrical group on that layout 46 pins at SS, 33 at TT and 32 at FF in every mode (worst 295.7 ps at load_slew158288/A); the pins are on nets of the miss channel, the response path and the shadow-tag macros' inputs that cross the shadow-tag macros in the band's middle, where no buffer can stand (130 to 190 um of wire for about 80 um between the pins); the top of the four repairs is not closed
-   * - ``llc_slice:slack``
-     - flat setup at SS -59.5 ps on the shadow-tag loop (u_partition_ctrl.u_shadow.g_tag[3].u_macro to the counter macro) after the post-route ECO stage of run top_route_11, by make signoff-timing, and -48.1 ps in the sign-off's slack group on the bank's views (setup/func/SS and setup/func_aged/SS, 10 of 49,344 endpoints), where the routed layout before the stage read +35.3 ps; the stage's second round of stronger drivers and its route cost the setup; the worst clock slew of the same check is 60.3 ps against the limit of 60 ps; the top of the four repairs is not closed
+     - slew over 100 ps on 8 pins at SS, 4 at TT and 3 at FF in every mode (worst 135.4 ps at load_slew176082/A, then 111.1 ps at rebuffer113247/A) in the sign-off's electrical group on the layout of run top_route_12, where the further ECO rounds' own extraction read 5 pins at SS and 2 at FF; the pins are inputs of buffers on nets that cross the shadow-tag macros in the band's middle, where no buffer can stand, and each ECO round that mends the pins it is given pushes a few other such nets over the limit with its route (2 to 9 pins after each of six rounds); the top of the four repairs is not closed
+   * - ``own:llc_slice:flat_timing``
+     - flat setup at SS -8.0 ps in func and func_aged (1 endpoint) by make signoff-timing on the layout of run top_route_12, from u_fill_steer.bank_fill_data[92] across the band to u_bank2/u_fill.buffer_data[92], through the bank's own four hold buffers on that input; the ECO stages and the sign-off's slack group time the top on the bank's views and read +25.9 ps and +39.5 ps at SS; the top of the four repairs is not closed
