@@ -763,9 +763,10 @@ Open items
 The items below stand in ``signoff/pending`` with their figures. The first
 two, as of run ``release_1`` and again on ``top_route_12``, are faults of
 the sign-off command, with their reproduction, not of the design; the
-project's own check named in each stands in for it. The last two are
+project's own check named in each stands in for it. The last three are
 misses of the layout of run ``top_route_12``, which is not closed: the
-sign-off's electrical item and the project's own flat timing.
+sign-off's electrical item, the router markers that its routing group had
+found before it was stopped, and the project's own flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -778,5 +779,7 @@ sign-off's electrical item and the project's own flat timing.
      - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, 7,248 in the release run release_1 and 7,240 in the runs on top_route_11 and top_route_12, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6); a probe top that places the banks' tap master (run tap_probe, not closed) passes the lvs group 7 of 7 with 0 n-wells untapped, so the fault can be avoided by a top layout with that master, which release 1.0 does not have
    * - ``llc_slice:electrical``
      - slew over 100 ps on 8 pins at SS, 4 at TT and 3 at FF in every mode (worst 135.4 ps at load_slew176082/A, then 111.1 ps at rebuffer113247/A) in the sign-off's electrical group on the layout of run top_route_12, where the further ECO rounds' own extraction read 5 pins at SS and 2 at FF; the pins are inputs of buffers on nets that cross the shadow-tag macros in the band's middle, where no buffer can stand, and each ECO round that mends the pins it is given pushes a few other such nets over the limit with its route (2 to 9 pins after each of six rounds); the top of the four repairs is not closed
+   * - ``llc_slice:routing``
+     - router markers on the layout of run top_route_12: the sign-off's routing group, stopped at the end of the session's time for runs before its verdict, had found 310 markers in five of its six strips (end-of-line keep-out, end-of-line spacing, metal spacing, minimum width and corner spacing, 87 on M2, 62 on M3, 51 on M4, 74 on M5, 26 on M6, 9 on M1, 1 on M7), where every detailed route of the ECO stages ended with no violation in the router's own report; over the strip x 0 to 100 um the flow's router's check_drc finds no marker on the final database or on the final DEF read back, and the older OpenROAD that the sign-off command runs finds 145 on that DEF, the same 145 as on a DEF of the routed database before the ECO stages, so the flow's detailed route made them and the ECO stages did not; which checker is right was not settled (run top_route_12); the top of the four repairs is not closed
    * - ``own:llc_slice:flat_timing``
      - flat setup at SS -8.0 ps in func and func_aged (1 endpoint) by make signoff-timing on the layout of run top_route_12, from u_fill_steer.bank_fill_data[92] across the band to u_bank2/u_fill.buffer_data[92], through the bank's own four hold buffers on that input; the ECO stages and the sign-off's slack group time the top on the bank's views and read +25.9 ps and +39.5 ps at SS; the top of the four repairs is not closed
