@@ -47,3 +47,5 @@ release_1,2026-12-25,llc_slice,route,29.4,0.0,6.7,0,0,149362,277751,clean run fo
 tap_probe,2026-12-25,llc_slice,route,-194.6,not read,not read,not read,0,not read,not read,probe with the banks' tap master at the top (three threads); not closed; setup at global route; the sign-off's lvs group 7 of 7; the ECO stage stopped on a dont-touch trunk buffer
 top_route_10,2026-12-26,llc_slice,route,15.0,not read,7.3,0,0,not read,not read,first top with the four repairs and the wait table in the fill steering; same placement on four and six threads; 79 pins over the slew limit at SS after the ECO stage; sign-off size 54969 cells over 54000; not closed
 top_route_11,2026-12-26,llc_slice,route,-59.5,not read,8.8,0,0,not read,not read,the four repairs with the wait stamp in the miss tracker; setup +35.3 ps before the ECO stage and -59.5 ps after it on the shadow-tag loop; 46 pins over the slew limit at SS; clock slew 60.3 ps; pclk trunk 0 segments off M6-M7; bank sign-off SIGNOFF PASS on the same build; not closed
+stack_probe,2026-12-26,llc_slice,route,-50.1,-548.3,not read,0,51,not read,not read,probe with the four shadow-tag macros in two rows of two about one column (scratch clone); first global routes 84076 tracks over against 104707; detailed route stopped at 51 violations at the column's pin edges; not closed
+top_route_12,2026-12-26,llc_slice,route,-8.0,-8.0,8.8,0,0,not read,not read,the routed top of top_route_11 with the new ECO stage and six further ECO rounds; flat setup -8.0 ps at SS into bank 2 and +39.5 ps on the bank's views in the sign-off's slack group; 8 pins over the slew limit at SS in the sign-off's electrical group; 310 router markers in five of six strips of the sign-off's routing group (stopped) where the flow's router finds none; sign-off stopped without a verdict; clock slew 58.9 ps; not closed
