@@ -335,7 +335,7 @@ asserted alone, or both together, in any order.
      - ``mesh_req_ready``, ``mesh_wr_ready`` and ``mem_fill_ready`` are low from the fourth ``clk`` edge after the fall, and reads of ``clk`` registers return zero
      - ``apb_pready`` is low from the third ``pclk`` edge after the fall, and an APB access in progress is aborted
    * - after the release
-     - a sweep clears every tag, shadow-tag and counter row, and the configuration is sent again. The three readies stay low until both have ended, at most 200 ``pclk`` cycles after the release
+     - a sweep clears every tag, shadow-tag and counter row, and the configuration is sent again. The three readies stay low until both have ended, at most 200 ``pclk`` cycles after the release of ``rst_n``, or of ``presetn`` where that is later
      - an APB access can start in the first ``pclk`` cycle
    * - configuration
      - the APB registers keep their values and are sent again to the ``clk`` domain

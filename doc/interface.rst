@@ -369,7 +369,8 @@ ends at the third step after its message. Its request is
 answered UNCORRECTABLE, a READ stores its line poisoned, and its MSHR and
 line are released, so a fill lost to an uncorrectable header or a partition
 ID that differs holds neither for longer. A fill that arrives for that miss
-afterwards is dropped as not outstanding.
+afterwards is dropped as not outstanding if its MSHR is free or holds the
+other generation, and is otherwise taken for the newer miss.
 
 Order and collisions
 --------------------
@@ -567,7 +568,7 @@ effect when ``ALLOC_EN`` is cleared.
      - FILLERR
      - RO
      - 0
-     - [0] valid, [2:1] cause (0 header, 1 not outstanding, 2 partition ID), [8:3] miss ID as received, corrected where the header code corrects it, [31:16] count, saturating. A fill for a miss that the wait bound has ended counts as not outstanding, and the ending itself is not recorded
+     - [0] valid, [2:1] cause (0 header, 1 not outstanding, 2 partition ID), [8:3] miss ID as received, corrected where the header code corrects it, [31:16] count, saturating. A fill for a miss that the wait bound has ended counts as not outstanding unless a newer miss of the same MSHR and generation waits, and the ending itself is not recorded
    * - 0x30C
      - REQERR
      - RO
@@ -672,7 +673,7 @@ may be asserted alone. Each must stay low for at least 50 ns (5 cycles of
    * - reset
      - effect
    * - ``rst_n``
-     - clears every ``clk`` register, invalidates every tag, shadow tag and hit-position counter by a sweep of all rows, empties the queues and MSHRs, clears statistics and logs. The APB registers keep their values and are sent again to the ``clk`` domain. ``mesh_req_ready``, ``mesh_wr_ready`` and ``mem_fill_ready`` stay low until the sweep has ended and the configuration has arrived, at most 200 ``pclk`` cycles after the release, so no request is looked up under another configuration than the one APB reads back.
+     - clears every ``clk`` register, invalidates every tag, shadow tag and hit-position counter by a sweep of all rows, empties the queues and MSHRs, clears statistics and logs. The APB registers keep their values and are sent again to the ``clk`` domain. ``mesh_req_ready``, ``mesh_wr_ready`` and ``mem_fill_ready`` stay low until the sweep has ended and the configuration has arrived, at most 200 ``pclk`` cycles after the release of ``rst_n``, or of ``presetn`` where that is later, so no request is looked up under another configuration than the one APB reads back.
    * - ``presetn``
      - returns the APB registers to their reset values and aborts an APB access in progress. The ``clk`` domain keeps its state and, once the reset ends, takes the default configuration. Since ``ALLOC_EN`` returns to 1, the masks in use then hold until the next interval end.
    * - both
