@@ -151,6 +151,24 @@ signoff-layout-bad:
 	@if [ -s $(LAYOUT_BAD)/unexpected.txt ]; then echo "bad-input cases not as expected:"; cat $(LAYOUT_BAD)/unexpected.txt; exit 1; fi
 	@echo "bad-input cases: every check failed as expected"
 
+# the router's own design-rule check over each level's whole final layout, where the sign-off command's
+# routing item on the top reports markers that depend on its area (the case below); a short laid into
+# the bank's database must fail it, and so must a missing database
+.PHONY: signoff-routing signoff-routing-bad
+signoff-routing:
+	mkdir -p $(LAYOUT_OUT) && rm -f $(LAYOUT_OUT)/failed.txt && touch $(LAYOUT_OUT)/failed.txt
+	$(call layout_check,route_drc_llc_bank,CHECK_ODB=$(LAYOUT_BANK_ODB) CHECK_REPORT=$(LAYOUT_OUT)/route_drc_llc_bank.rpt,route_drc.tcl)
+	$(call layout_check,route_drc_llc_slice,CHECK_ODB=$(LAYOUT_TOP_ODB) CHECK_REPORT=$(LAYOUT_OUT)/route_drc_llc_slice.rpt,route_drc.tcl)
+	@if [ -s $(LAYOUT_OUT)/failed.txt ]; then cat $(LAYOUT_OUT)/failed.txt; exit 1; fi
+
+signoff-routing-bad:
+	mkdir -p $(LAYOUT_BAD) && rm -f $(LAYOUT_BAD)/unexpected.txt && touch $(LAYOUT_BAD)/unexpected.txt
+	$(call layout_case,route_drc_short,CHECK_ODB=$(LAYOUT_BANK_ODB) CHECK_SHORT=1 \
+		CHECK_REPORT=$(LAYOUT_BAD)/route_drc_short.rpt,route_drc.tcl,1,^route_drc llc_bank FAIL$$)
+	$(call layout_case,route_drc_missing,CHECK_ODB=$(LAYOUT_BAD)/missing.odb \
+		CHECK_REPORT=$(LAYOUT_BAD)/route_drc_missing.rpt,route_drc.tcl,1,FAIL$$)
+	@if [ -s $(LAYOUT_BAD)/unexpected.txt ]; then cat $(LAYOUT_BAD)/unexpected.txt; exit 1; fi
+
 # legality of each level's final placement, where the sign-off command's own item stops
 signoff-placement:
 	mkdir -p $(LAYOUT_OUT) && rm -f $(LAYOUT_OUT)/failed.txt && touch $(LAYOUT_OUT)/failed.txt
@@ -191,6 +209,31 @@ placement-reproduce:
 			status=$$?; result=$$(grep "^RESULT" $$log); \
 			if [ -z "$$result" ]; then result="no result (exit $$status)"; missing=1; fi; \
 			printf "%-14s %-8s %s\n" $$case $$(basename $$tool) "$$result" | tee -a table.txt; \
+		done; \
+	done; \
+	exit $$missing
+
+# the routing check's markers on the top, reproduced on a window cut from the routed top of run
+# top_route_12: two nets whose M3, from a via of one cut to a via of the next, is one rectangle. The
+# checker of the timer that the sign-off command calls (openroad on the path) and that of the router are
+# each run over a wide area and over a narrow one inside it that holds both nets; a table of results,
+# and a failure only where a run gives no result line
+ROUTE_REPRODUCE_CASE := $(LAYOUT_CASES)/route_checker_window
+ROUTE_REPRODUCE_OUT := $(LAYOUT_OUT)/route_reproduce
+.PHONY: routing-reproduce
+routing-reproduce:
+	rm -rf $(ROUTE_REPRODUCE_OUT) && mkdir -p $(ROUTE_REPRODUCE_OUT)
+	@cd $(ROUTE_REPRODUCE_OUT) && missing=0; \
+	for box in "wide 112000 315000 116000 320000" "narrow 113400 315900 114600 318900"; do \
+		set -- $$box; name=$$1; shift; \
+		for tool in $(OPEN_TIMER_EXE) $(OPENROAD_EXE); do \
+			log=$${name}_$$(basename $$tool).log; \
+			PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 CASE_DEF=$(ROUTE_REPRODUCE_CASE)/window.def CASE_BOX="$$*" \
+				CASE_REPORT=$${name}_$$(basename $$tool).rpt timeout 300 \
+				$$tool -no_splash -no_init -threads 1 -exit $(ROUTE_REPRODUCE_CASE)/check_route.tcl > $$log 2>&1; \
+			status=$$?; result=$$(grep "^RESULT" $$log); \
+			if [ -z "$$result" ]; then result="no result (exit $$status)"; missing=1; fi; \
+			printf "%-7s %-8s %s\n" $$name $$(basename $$tool) "$$result" | tee -a table.txt; \
 		done; \
 	done; \
 	exit $$missing

@@ -125,11 +125,11 @@ top-eco: top-route
 		grep -E "^eco (summary|step|cells|failed)" $(TOP_LOGS)/5_4_eco.log; \
 		test $$status -eq 0 && grep -q "^eco summary router violations: 0$$" $(TOP_LOGS)/5_4_eco.log)
 
-# further correction rounds of the ECO on its own routed database, with its procedures; the result is
-# the copy 5_route.odb that the finish reads, and the stage fails as the ECO stage does
+# further correction rounds of the ECO on its own routed database, with its procedures; the result,
+# 5_5_eco_resume.odb, goes to the closing stage below, and the stage fails as the ECO stage does
 TOP_ECO_RESUME := $(TOP_BUILD)/eco_resume
 TOP_ECO_RESUME_ENV = $(subst ECO_ODB=$(TOP_RESULTS)/5_3_fillcell.odb,ECO_ODB=$(TOP_RESULTS)/5_4_eco.odb,\
-	$(subst ECO_ODB_OUT=$(TOP_RESULTS)/5_4_eco.odb,ECO_ODB_OUT=$(TOP_RESULTS)/5_route.odb,\
+	$(subst ECO_ODB_OUT=$(TOP_RESULTS)/5_4_eco.odb,ECO_ODB_OUT=$(TOP_RESULTS)/5_5_eco_resume.odb,\
 	$(subst ECO_SPEF=$(TOP_ECO_SPEF),ECO_SPEF=$(TOP_ECO_RESUME)/5_5_eco_resume.spef,\
 	$(subst REPORTS_DIR=$(TOP_ECO),REPORTS_DIR=$(TOP_ECO_RESUME),$(TOP_ECO_ENV)))))
 
@@ -141,9 +141,28 @@ top-eco-resume: top-eco
 		grep -E "^eco (summary|step|cells|failed)" $(TOP_LOGS)/5_5_eco_resume.log; \
 		test $$status -eq 0 && grep -q "^eco summary router violations: 0$$" $(TOP_LOGS)/5_5_eco_resume.log)
 
+# the router's own closing of routed timing on the database of the further rounds, with the ECO's
+# procedures; the result is the copy 5_route.odb that the finish reads, and the stage fails as the ECO
+# stage does
+TOP_ECO_FINISH := $(TOP_BUILD)/eco_finish
+TOP_ECO_FINISH_ENV = $(subst ECO_ODB=$(TOP_RESULTS)/5_3_fillcell.odb,ECO_ODB=$(TOP_RESULTS)/5_5_eco_resume.odb,\
+	$(subst ECO_ODB_OUT=$(TOP_RESULTS)/5_4_eco.odb,ECO_ODB_OUT=$(TOP_RESULTS)/5_route.odb,\
+	$(subst ECO_SPEF=$(TOP_ECO_SPEF),ECO_SPEF=$(TOP_ECO_FINISH)/5_6_eco_finish.spef,\
+	$(subst REPORTS_DIR=$(TOP_ECO),REPORTS_DIR=$(TOP_ECO_FINISH),$(TOP_ECO_ENV))))) \
+	LLC_ROUTED_TIMING_TCL=$(LLC_ROOT)/tools/routed_timing.tcl
+
+.PHONY: top-eco-finish
+top-eco-finish: top-eco-resume
+	$(call top_stage,eco_finish,$(LLC_ROOT)/flow/llc_slice/eco_finish.tcl $(LLC_ROOT)/tools/routed_timing.tcl,$(TOP_STAMPS)/eco_resume.key,\
+		mkdir -p $(TOP_ECO_FINISH) && \
+		cd $(LLC_ROOT) && env $(TOP_ECO_FINISH_ENV) $(OPENROAD_EXE) -no_init -threads $(TOP_NUM_CORES) -exit \
+			$(LLC_ROOT)/flow/llc_slice/eco_finish.tcl > $(TOP_LOGS)/5_6_eco_finish.log 2>&1; status=$$?; \
+		grep -E "^eco (summary|step|finish|failed)|RCX-09(1[0-2]|70)" $(TOP_LOGS)/5_6_eco_finish.log; \
+		test $$status -eq 0 && grep -q "^eco summary router violations: 0$$" $(TOP_LOGS)/5_6_eco_finish.log)
+
 # the final views, with the bank's layout merged into the top's
-top-final: top-eco-resume bank-final
-	$(call top_stage,final,$(TOP_CONFIG) $(LLC_ROOT)/flow/llc_slice/final_report.tcl $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/eco_resume.key,\
+top-final: top-eco-finish bank-final
+	$(call top_stage,final,$(TOP_CONFIG) $(LLC_ROOT)/flow/llc_slice/final_report.tcl $(BANK_FINAL)/$(BANK_TOP).gds,$(TOP_STAMPS)/eco_finish.key,\
 		$(TOP_ORFS_MAKE) BANK_LAYOUT_DIR=$(BANK_FINAL) do-finish do-gds && \
 		mkdir -p $(TOP_FINAL) && \
 		cp $(TOP_RESULTS)/6_final.def $(TOP_FINAL)/$(TOP_TOP).def && \
