@@ -56,9 +56,9 @@ ci-early-top: bank-place
 SIGNOFF_BANK_CORES ?= 8
 SIGNOFF_TOP_CORES ?= 12
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := signoff-timing derate-reports signoff-layout trunk-listing signoff-placement signoff-scan signoff-reset \
+OWN_CHECKS := signoff-timing derate-reports signoff-layout trunk-listing signoff-placement signoff-routing signoff-scan signoff-reset \
 	signoff-power signoff-drop
-OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-placement-bad signoff-sim-bad signoff-power-bad signoff-drop-bad
+OWN_BAD_CASES := signoff-timing-bad signoff-layout-bad signoff-placement-bad signoff-routing-bad signoff-sim-bad signoff-power-bad signoff-drop-bad
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory bank-final || status=1; \
