@@ -3,7 +3,7 @@
 # flow's extraction (8 at SS in the sign-off's electrical group), each round's route pushing other nets
 # over the shadow-tag macros above the limit. Here the layout tool repairs slew, load and setup on
 # extracted wires, first moves late long nets to faster layers, routes and extracts again after each
-# round, and undoes a round that loses more than it gains (llc_close_routed_timing, three rounds, setup
+# round, and undoes a round that loses more than it gains (llc_close_routed_timing, four rounds, setup
 # towards 20 ps).
 #
 # The ECO stage's script is read in three parts, as the further rounds read it: its procedures and
@@ -41,17 +41,21 @@ if {![regexp -line "^set_clock_uncertainty -setup $clock_setup_uncertainty \\\[g
   error "eco finish: the constraints do not give clk $clock_setup_uncertainty ps of setup uncertainty"
 }
 
-# Setup in the functional mode at SS, with scan_en held as in the ECO's setup repairs; the slew repair
-# keeps 10 % of the limit in hand, since on run top_route_12 the sign-off's electrical group found 8
-# pins over the limit at SS where this flow's extraction found 5. Hold is left to the ECO's own hold step below, which times each mode and
-# corner with its own constraints.
+# Setup in the functional mode at SS, with scan_en held as in the ECO's setup repairs. The repair aims
+# at 88 ps of slew on every pin, against the limit of 100 ps: on run top_route_12 the sign-off's
+# electrical group found 8 pins over the limit at SS where this flow's extraction found 5, and on the
+# first try of run top_route_13, whose repair kept 10 % of the limit in hand, it found 3 at SS, up to
+# 102.1 ps, where this flow's extraction found none. A margin of 15 % given to the repair changed no
+# repair at all, so the aim is set as a limit of this session. Four rounds are allowed.
+set slew_aim 88
 eco_constraints func slow 0
+set_max_transition $slew_aim [current_design]
 set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $bank_extra_uncertainty}] [get_pins u_bank*/clk]
 puts "eco finish: $bank_extra_uncertainty ps more setup uncertainty at [llength [get_pins u_bank*/clk]] bank clock pins"
 set drc_report $report_dir/5_route_drc.rpt
 source $::env(LLC_ROUTED_TIMING_TCL)
 eco_step close_routed_timing {
-  llc_close_routed_timing 3 20 10 $::env(ECO_RC_RULES) $drc_report
+  llc_close_routed_timing 4 20 0 $::env(ECO_RC_RULES) $drc_report
 }
 
 # the trunk passes of the flow's route, fill, and a check of the whole route
