@@ -181,3 +181,11 @@ extraction, which is more than the 2 to 4 % seen on shorter nets, and the
 stage's repair, aimed at 88 ps, left them over its aim. The slew at FF
 (99.8 ps at ``wire238706/A``) is close to that at SS, so the wire, not the
 driver, sets it.
+
+A scratch probe of the closing stage, outside the build folder and not
+used by the finish, first gave the drivers of the 104 pins over the aim of
+88 ps the ECO's own strengthening (86 drivers resized, 37 long nets held to
+their length; the scan-mode station buffer, a dont-touch cell, left) and
+routed them with the ECO's own route. Its detailed route kept 24 to 26
+violations over five passes, as the ECO rounds of ``top_route_11`` did,
+and the probe was stopped there.
