@@ -189,3 +189,52 @@ their length; the scan-mode station buffer, a dont-touch cell, left) and
 routed them with the ECO's own route. Its detailed route kept 24 to 26
 violations over five passes, as the ECO rounds of ``top_route_11`` did,
 and the probe was stopped there.
+
+Sign-off of the top
+-------------------
+
+``signoff run signoff/llc_slice.toml -j 9 --release -v`` began at 22:10 on
+the final layout, beside the own checks and a CI pre-check, with the
+pending list as it stood then (the electrical row taken out, the routing
+row already a tool row). It was stopped at 23:29, since its drc group had
+read 82 of its 673 windows in 47 minutes (about 1.8 a minute, against 3.5
+on ``top_route_12``) and the run could not end within the session. The
+groups that had ended (``build/signoff_top13_whole.log``)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  size         2 of 2 items passed, 113 s
+    PASS  design       14 of 14 items passed, 115 s
+    PASS  structure    7 of 7 items passed, 205 s
+    PASS  bench        16 of 16 items passed, 209 s
+    PASS  coverage     3 of 3 items passed, 369 s
+    ERROR placement    3 of 4 items passed, 372 s
+    PASS  grid         7 of 7 items passed, 503 s
+    PASS  equiv        6 of 6 items passed, 541 s
+    PASS  crossings    10 of 10 items passed, 668 s
+    PASS  gatesim      24 of 24 items passed, 1754 s
+    PASS  power        4 of 4 items passed, 1835 s
+    PASS  parasitics   3 of 3 items passed, 2256 s
+    FAIL  electrical   17 of 25 items passed, 2261 s
+    PASS  mutants      2 of 2 items passed, 2279 s
+    PASS  rtl          7 of 7 items passed, 2294 s
+    PASS  slack        72 of 72 items passed, 2316 s
+    PASS  corners      17 of 17 items passed, 2341 s
+    PASS  macros       15 of 15 items passed, 2466 s
+    FAIL  lvs          6 of 7 items passed, 3569 s
+    PASS  ir           2 of 2 items passed, 4151 s
+
+The electrical group finds the three pins of the table above at SS and
+``wire238706/A`` at 100.2 ps at TT, in every mode; no pin is over its
+capacitance limit. The slack group passes every mode and corner on the
+bank's views, setup +38.1 ps at SS and hold +8.3 ps at the aged fast
+corner. The placement item stopped again on the command's
+``vector::_M_range_check`` error, and the lvs group's n-well item listed
+7,240 n-wells of the banks as reaching no tap, both as in their tool rows;
+lvs found no short and no open among 149,921 nets. The size group counts
+51,675 cells, the power group 249.9 mW on the workload at TT, and the ir
+group 0.917% on VDD and 1.234% on VSS. The routing group's strips had
+written 71 and 45 markers in the first two, as on ``top_route_12``.
+
+The first try of the closing stage had been judged by its own run,
+stopped at 21:53 once its electrical group had ended (3 pins at SS, worst
+102.1 ps); the third try's layout is the one above.
