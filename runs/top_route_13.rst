@@ -238,3 +238,26 @@ written 71 and 45 markers in the first two, as on ``top_route_12``.
 The first try of the closing stage had been judged by its own run,
 stopped at 21:53 once its electrical group had ended (3 pins at SS, worst
 102.1 ps); the third try's layout is the one above.
+
+The drc group then ran on its own on the same layout, ``signoff run
+signoff/llc_slice.toml --only drc -j 11 -v --out
+build/signoff_top13_drc`` (a partial run, no sign-off; the release bars
+take no ``--only``), from 23:39 to 01:36, beside the timer's audit below,
+and passed::
+
+    PASS  drc          3 of 3 items passed, 6726 s
+            pass gds/wires: 0 wires, vias or pins of the database are missing from the GDS
+            pass gds/cells: 0 cells differ between the GDS and the database
+            pass deck: ran 258 rules; markers in .../signoff_top13_drc/drc/violations.txt
+            note: the deck ran on 673 of the die's 3363 windows; --seed draws others
+            note: 349994 markers lie in 15 rules that stock blocks break too, and are not judged
+
+Its deck read its windows at about 6 to 8 a minute once the layout had
+been prepared, which took the first 28 minutes. ``signoff run
+signoff/llc_slice.toml --only
+sdc,clocks,constrained,exceptions,levels,goals,record -j 4 -v --out
+build/signoff_top13_rest`` ran beside it from 23:39; the timer's audits
+of func and func_aged at SS ended, and those of shift and shift_aged had
+run for about an hour when the run was stopped at the end of the session's
+time for runs, so none of these groups has a verdict. The routing group
+was not run again, since its item is a tool row.
