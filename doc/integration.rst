@@ -765,7 +765,8 @@ of them, the placement and n-well items (as of run ``release_1`` and again
 on ``top_route_13``) and the routing item, are faults of the sign-off
 command, with their reproduction, not of the design; the project's own
 check named in each stands in for it. The electrical item is a miss of the
-layout of run ``top_route_13``, which is not closed.
+layout of run ``top_route_13``, which is not closed, and the record item
+waits for a whole run with ``--record`` on a closed top.
 
 .. list-table::
    :header-rows: 1
@@ -780,3 +781,5 @@ layout of run ``top_route_13``, which is not closed.
      - slew over 100 ps on 3 pins at SS and 1 at TT in every mode (wire238706/A 103.0 ps, load_slew223476/A 102.1 ps, rebuffer185516/A 101.8 ps at SS; wire238706/A 100.2 ps at TT; none at FF, worst 99.8 ps) in the sign-off's electrical group on the layout of run top_route_13, where the ECO closing stage's own extraction reads 93.3, 94.7 and 90.9 ps, under the limit and over the stage's aim of 88 ps, which its repair did not reach on 23 pins; the three nets run 77 to 120 um between their pins, 65 to 98 um of it on M6 and M7 over the shadow-tag macros, and there the sign-off reads 8 to 12 % more slew than the flow's extraction; the top of the four repairs is not closed
    * - ``llc_slice:routing``
      - tool: the routing item's checker (the design-rule check of the older OpenROAD that the sign-off command runs, over the strips that it cuts) reports markers that depend on the area it is given: on a window cut from the routed top of run top_route_12 (tests/cases/route_checker_window, make routing-reproduce) it finds 8 markers, metal spacing and end-of-line keep-out on M3 of two nets, over x 112 to 116 um and y 315 to 320 um, and none over x 113.4 to 114.6 um and y 315.9 to 318.9 um, which holds the same shapes; at each marker the net's M3 from the via of one cut to that of the next is one rectangle of that net's metal, and the router's own check finds no marker over either area. On top_route_12 the item had found 310 markers in five of its six strips, all made by the flow's detailed route before the ECO stages; the three of them that were read lie where one net's metal is continuous (an end-of-line keep-out between two vias that a wire joins, and minimum width on patches that overlap a via's metal and make one rectangle of the layer's width with it). make signoff-routing runs the router's own check over each level's whole final layout and finds no violation (runs top_route_12 and top_route_13)
+   * - ``llc_slice:record:excepted_endpoints``
+     - the sign-off record (runs/signoff.csv) holds 9,464 excepted endpoints from the top's whole run with --record on run top_route_8; the timer's audit on the layout of run top_route_13 (a partial run with --only, build/signoff_top13_rest) counts 9,564, and the record item fails on it; the record needs a whole run with --record on the closed top, which this layout is not

@@ -256,8 +256,32 @@ Its deck read its windows at about 6 to 8 a minute once the layout had
 been prepared, which took the first 28 minutes. ``signoff run
 signoff/llc_slice.toml --only
 sdc,clocks,constrained,exceptions,levels,goals,record -j 4 -v --out
-build/signoff_top13_rest`` ran beside it from 23:39; the timer's audits
-of func and func_aged at SS ended, and those of shift and shift_aged had
-run for about an hour when the run was stopped at the end of the session's
-time for runs, so none of these groups has a verdict. The routing group
-was not run again, since its item is a tool row.
+build/signoff_top13_rest`` (a partial run) ran beside it from 23:39 to
+01:51. The timer's audit of the four modes at SS took about 54 minutes a
+mode, two side by side::
+
+    PASS  exceptions   3 of 3 items passed, 7897 s
+    PASS  clocks       32 of 32 items passed, 7900 s
+    PASS  constrained  33 of 33 items passed, 7903 s
+    PASS  sdc          43 of 43 items passed, 7912 s
+    PASS  levels       1 of 1 items passed, 1 s
+    ERROR goals        0 of 3 items passed, 0 s
+    FAIL  record       4 of 5 items passed, 0 s
+            fail excepted_endpoints: 9564, recorded as 9464 (within 0.02)
+
+The goals group gave no verdict, since a run with ``--only`` measures none
+of the bench's or the layout's figures that its goals read (it names
+``bench_requests_per_kcycle``, ``bench_hit_latency_cycles`` and
+``die_area_um2`` as not measured). The record group compares the run's
+figures with ``runs/signoff.csv``, which the top's whole run with
+``--record`` on ``top_route_8`` wrote; the audit now counts 9,564 excepted
+endpoints against the 9,464 recorded, and that item stands in the new
+pending row ``llc_slice:record:excepted_endpoints`` until a whole run with
+``--record`` on a closed top. The routing group was not run again, since
+its item is a tool row. The lock and design groups of both levels passed
+on the final pending list (``--only lock,design``).
+
+So on this layout every group of the top's sign-off has been run, in the
+whole run or in these partial runs, but for routing, whose item is a tool
+row, and goals, which a partial run cannot judge; all passed but
+electrical, the placement and n-well tool items, and the record item.
