@@ -41,6 +41,91 @@ if {![regexp -line "^set_clock_uncertainty -setup $clock_setup_uncertainty \\\[g
   error "eco finish: the constraints do not give clk $clock_setup_uncertainty ps of setup uncertainty"
 }
 
+# The trunk's last station, in the north channel, drives both side roots at the band's middle over
+# about 120 um of M7. On the layout of run top_route_13 the roots' inputs read 58.9 ps of slew by this
+# flow's extraction and 65.4 ps by the sign-off's, against the clock limit of 60 ps (its wide rule is
+# not laid on M6 and M7). A repeater of the trunk's master in the band's top rows, above the roots,
+# splits that wire into about 80 and 40 um. It is placed, legalized with every other cell held, and its
+# two nets are routed before the repair, which then times the tree through it.
+proc eco_finish_band_entry {} {
+  set station [$::block findInst clk_trunk_station]
+  set roots [list [$::block findInst clk_trunk_west_root] [$::block findInst clk_trunk_east_root]]
+  if {$station eq "NULL" || "NULL" in $roots} {
+    error "eco finish: the trunk's station or a side root is missing"
+  }
+  if {[$::block findInst clk_trunk_band_entry] ne "NULL"} {
+    error "eco finish: the database already holds clk_trunk_band_entry"
+  }
+  set station_net [[$station findITerm Y] getNet]
+  lassign [$station getLocation] x station_y
+  lassign [[lindex $roots 0] getLocation] - root_y
+  set top_row ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] <= $x && [$box xMax] > $x && [$box yMin] > $root_y && [$box yMin] < $station_y
+        && ![string match channel_row* [$row getName]] && ($top_row eq "" || [$box yMin] > [lindex $top_row 0])} {
+      set top_row [list [$box yMin] [$box dy]]
+    }
+  }
+  if {$top_row eq ""} {
+    error "eco finish: no band row between the station and the roots"
+  }
+  lassign $top_row row_y row_height
+  set y [expr {$row_y - 4 * $row_height}]
+
+  global_route -start_incremental
+  set inst [odb::dbInst_create $::block [$station getMaster] clk_trunk_band_entry]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set held_net [$station_net isDoNotTouch]
+  $station_net setDoNotTouch 0
+  [$inst findITerm A] connect $station_net
+  set entry_net [odb::dbNet_create $::block clk_trunk_band_entry_out]
+  $entry_net setSigType CLOCK
+  [$inst findITerm Y] connect $entry_net
+  foreach root $roots {
+    set held [$root isDoNotTouch]
+    $root setDoNotTouch 0
+    set pin [$root findITerm A]
+    $pin disconnect
+    $pin connect $entry_net
+    $root setDoNotTouch $held
+  }
+  $station_net setDoNotTouch $held_net
+  if {[$station_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$station_net getWire]
+  }
+
+  # legalized with every other cell held where it is
+  set locked {}
+  foreach other [$::block getInsts] {
+    if {$other ne $inst && [$other getPlacementStatus] eq "PLACED"} {
+      $other setPlacementStatus LOCKED
+      lappend locked $other
+    }
+  }
+  detailed_placement
+  foreach other $locked {
+    $other setPlacementStatus PLACED
+  }
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  $entry_net setNonDefaultRule [$station_net getNonDefaultRule]
+  llc_net_layers [list $station_net $entry_net] $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_dont_touch [get_nets [$entry_net getName]]
+  lassign [$inst getLocation] px py
+  puts [format "eco finish band entry: clk_trunk_band_entry at %.2f %.2f, %.1f um below the station and %.1f um above the roots" \
+    [expr {$px / 1000.0}] [expr {$py / 1000.0}] [expr {($station_y - $py) / 1000.0}] [expr {($py - $root_y) / 1000.0}]]
+
+  global_route -end_incremental
+  set ::all_args [list -output_drc $::drc_report -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5]
+  eco_detailed_route
+}
+set drc_report $report_dir/5_route_drc.rpt
+eco_step band_entry {
+  eco_finish_band_entry
+}
+
 # Setup in the functional mode at SS, with scan_en held as in the ECO's setup repairs. The repair aims
 # at 88 ps of slew on every pin, against the limit of 100 ps: on run top_route_12 the sign-off's
 # electrical group found 8 pins over the limit at SS where this flow's extraction found 5, and on the
@@ -52,10 +137,140 @@ eco_constraints func slow 0
 set_max_transition $slew_aim [current_design]
 set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $bank_extra_uncertainty}] [get_pins u_bank*/clk]
 puts "eco finish: $bank_extra_uncertainty ps more setup uncertainty at [llength [get_pins u_bank*/clk]] bank clock pins"
-set drc_report $report_dir/5_route_drc.rpt
 source $::env(LLC_ROUTED_TIMING_TCL)
 eco_step close_routed_timing {
   llc_close_routed_timing 4 20 0 $::env(ECO_RC_RULES) $drc_report
+}
+
+# Pins that the repair leaves over its aim. On the layout of run top_route_13 the sign-off read the
+# slews of most such pins within 1 % of this flow's extraction, but 8 to 12 % higher on three long nets
+# in the channel between the banks and over the shadow-tag macros (103.0, 102.1 and 101.8 ps against
+# 93.3, 94.7 and 90.9 ps): both extractions give the same resistance and capacitance, but the
+# sign-off's puts more of the capacitance downstream. So the drivers of the pins still over the aim are
+# made stronger where that needs no new route: a cell of RVT or LVT becomes its SLVT twin, which has
+# the same footprint and pins (on that layout the two drivers of RVT went from 102.1 and 101.8 ps to
+# 86.3 and 83.2 ps by the sign-off's extraction). The trunk's clock buffers keep their threshold, since
+# that moves the tree's arrivals. A net whose driver is already SLVT and whose wire detours, more than
+# a quarter over its pins' box, with over 20 um on M2 and M3, whose resistance is two to three times
+# that of M6 and M7, is routed again, held to that length: on that layout the net into wire238706/A ran
+# 126 um of wire, 27 um of it on M2 and M3, for a box of 77 um. Routing again every detoured net over
+# the aim (six there) pushed a neighbour over the macros into a detour of its own (net157374, 165.6 um
+# of wire for a box of 79.4 um, 146.6 ps), and three such passes left 164.7 ps.
+proc eco_finish_residual {aim reroute} {
+  eco_extract
+  eco_constraints func slow 1
+  set_max_transition $aim [current_design]
+  eco_slew_misses residual slow
+  set swapped {}
+  set rerouted {}
+  set left {}
+  foreach pin $::eco_pins(residual,slow) {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco finish: no pin $pin in the database"
+    }
+    set net [$iterm getNet]
+    set driver NULL
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver $net_iterm
+      }
+    }
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK"} {
+      lappend left $pin
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $swapped [$inst getName]] >= 0 || [lsearch -exact $rerouted [$net getName]] >= 0} {
+      continue
+    }
+    if {[regexp {^(.+_ASAP7_75t_)(R|L)$} $master -> base vt]} {
+      set twin [[ord::get_db] findMaster ${base}SL]
+      if {$twin eq "NULL"} {
+        lappend left $pin
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      if {![$inst swapMaster $twin]} {
+        error "eco finish: [$inst getName] could not become ${base}SL"
+      }
+      $inst setDoNotTouch $held
+      lappend swapped [$inst getName]
+      puts "eco finish residual: [$inst getName] $master to ${base}SL for $pin"
+      continue
+    }
+    set length 0
+    set thin 0
+    if {[$net getWire] ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      set shape [odb::dbShape]
+      $shapes begin [$net getWire]
+      while {[$shapes next $shape]} {
+        if {![$shape isVia]} {
+          set piece [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+          incr length $piece
+          if {[[$shape getTechLayer] getName] in {M2 M3}} {
+            incr thin $piece
+          }
+        }
+      }
+    }
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / 1000.0}]
+    set length [expr {$length / 1000.0}]
+    set thin [expr {$thin / 1000.0}]
+    if {$reroute && $span > 20 && $length > 1.25 * $span && $thin > 20} {
+      if {[llength $rerouted] == 0} {
+        global_route -start_incremental
+      }
+      llc_net_max_length $net [expr {1.25 * $span}]
+      eco_replan $net
+      lappend rerouted [$net getName]
+      puts [format "eco finish residual: %s (%.1f um of wire, %.1f um of it on M2 and M3, for a box of %.1f um) routed again for %s" \
+        [$net getName] $length $thin $span $pin]
+    } else {
+      lappend left $pin
+    }
+  }
+  if {[llength $rerouted] > 0} {
+    global_route -end_incremental
+    set ::all_args [list -output_drc $::drc_report -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5]
+    eco_detailed_route
+    for {set retry 1} {$retry <= 2 && [eco_violation_count $::drc_report] > 0} {incr retry} {
+      set nets [eco_violation_nets $::drc_report]
+      puts "eco finish residual: [eco_violation_count $::drc_report] violations left, the wires of [llength $nets] nets taken off"
+      foreach violation_net $nets {
+        if {[$violation_net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$violation_net getWire]
+        }
+      }
+      eco_detailed_route
+    }
+  }
+  puts "eco finish residual: [llength $swapped] drivers to SLVT, [llength $rerouted] nets routed again,\
+    [llength $left] pins left as they are: $left"
+  return [llength $rerouted]
+}
+# Routing nets again is left off (the second argument): on this layout, with the repeater of the band's
+# entry, routing the two nets that it picked pushed others over the macros into detours, four pins up to
+# 138.0 ps; the closing run again on them, with four more rounds and SLVT drivers after them, still left
+# one at 108.2 ps (a net of 134 um of wire for a box of 78 um, new in those rounds). The code stays for
+# a layout with fewer nets over the macros.
+eco_step residual {
+  set rerouted [eco_finish_residual $slew_aim 0]
+}
+if {$rerouted > 0} {
+  eco_constraints func slow 0
+  set_max_transition $slew_aim [current_design]
+  set_clock_uncertainty -setup [expr {$clock_setup_uncertainty + $bank_extra_uncertainty}] [get_pins u_bank*/clk]
+  eco_step close_routed_timing_again {
+    llc_close_routed_timing 4 20 0 $::env(ECO_RC_RULES) $drc_report
+  }
+  eco_step residual_again {
+    eco_finish_residual $slew_aim 0
+  }
 }
 
 # the trunk passes of the flow's route, fill, and a check of the whole route
