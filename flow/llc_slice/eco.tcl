@@ -479,8 +479,9 @@ source [file join $flow_dir llc_slice route_layers.tcl]
 
 # The trunk's last station drives both side roots over about 120 um of M7, the only trunk net into the
 # band on the default rule. On run top_route_11 the roots' inputs read 60.3 and 60.1 ps of slew against
-# the clock limit of 60 ps (60.0 on top_route_9). The band trunk's wide rule, which halves a wire's
-# resistance, goes on it here, and the net is routed again in the first round. That happens after the
+# the clock limit of 60 ps (60.0 on top_route_9). The band trunk's wide rule goes on it here, though
+# on M6 and M7 the detailed router lays the least width, so that the rule leaves its resistance as it
+# is (the closing stage puts a repeater on it), and the net is routed again in the first round. That happens after the
 # round's repairs, which then still time the clock on its extracted wire: its wire is taken off, and a
 # root's input pin is taken off and put on again, so that the global router plans it anew.
 set station_net [[[$block findInst clk_trunk_station] findITerm Y] getNet]

@@ -88,7 +88,9 @@ foreach side { west east } {
   }
 }
 
-# the band's trunk wires at twice the width and spacing on their layers, which halves their resistance;
+# the band's trunk nets get a rule of twice the width and spacing on their layers; the global router
+# plans them wide, but on M6 and M7 the detailed router lays the least width and spacing, so the rule
+# does not lower their resistance there (on top_route_13 the station's 120 um of M7 read 1.78 kohm);
 # the two nets down the north channel keep the default rule, since there the wider wires took the tracks
 # of the APB nets and pushed them over a bank's corner, 29 edges short at global route
 create_ndr -name clk_trunk_wide -width {M6:M7 *2} -spacing {M6:M7 *2}
