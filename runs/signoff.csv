@@ -23,16 +23,16 @@ llc_slice,bench_idle_start_ns,6435.6
 llc_slice,bench_load_end_ns,5640.6
 llc_slice,bench_load_start_ns,3140.6
 llc_slice,bench_requests_per_kcycle,1000
-llc_slice,cell_area_um2,20016.5
+llc_slice,cell_area_um2,20062
 llc_slice,core_area_um2,335760
 llc_slice,die_area_um2,336068
-llc_slice,excepted_endpoints,9464
+llc_slice,excepted_endpoints,9564
 llc_slice,exceptions,14
-llc_slice,hold_slack_ns,0.009414
+llc_slice,hold_slack_ns,0.008319
 llc_slice,max_delays_ns,11.25
 llc_slice,period_ns,1.25
-llc_slice,power_mw,250.362
-llc_slice,setup_slack_ns,0.032679
-llc_slice,synth_cells,50080
-llc_slice,timed_endpoints,201190
-llc_slice,wire_length_um,2.77878e+06
+llc_slice,power_mw,249.919
+llc_slice,setup_slack_ns,0.040517
+llc_slice,synth_cells,51688
+llc_slice,timed_endpoints,202250
+llc_slice,wire_length_um,2.77077e+06
