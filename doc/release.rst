@@ -94,8 +94,8 @@ layout and its views have all four.
      - its nets to the sixteen WAYMASK clock gates run on M2 to M5, off the trunk layers, and the trunk check left them out
 
 The RTL, the bench and the flow of later commits mend all four (runs
-``function_5``, ``top_route_10``, ``top_route_11``, ``top_route_12`` and
-``top_route_13``); their layout is not part of release 1.0.
+``function_5``, ``top_route_10`` to ``top_route_14``); their layout is
+not part of release 1.0.
 
 Figures of the release run
 --------------------------

@@ -264,11 +264,14 @@ register and macro clock pin, at the slow corner without derates. Skew is
 the spread of those arrivals at each corner, at most 100 ps.
 
 The partition clock pins are not sinks of the top's tree. They are driven by
-a trunk of nine LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
-each of the north channel's two repeater stations, one root buffer for
-each side at the band's middle, one halfway along each side's leg and one
-between each side's two partition pins. The trunk's nets in the band are
-routed at twice the width and spacing on M6 and M7.
+a trunk of ten LVT buffers (BUFx16f): one beside the ``clk`` pin, one in
+each of the north channel's two repeater stations, one in the band's top
+rows where the trunk enters the band (placed by the ECO closing stage),
+one root buffer for each side at the band's middle, one halfway along each
+side's leg and one between each side's two partition pins. The trunk's
+nets in the band carry a rule of twice the width and spacing on M6 and
+M7, which the global router plans with; the detailed router lays them
+there at the least width and spacing.
 
 The top's tree is built in two halves, west and east of the north channel,
 and each half hangs from its side's last trunk buffer, next to the partition
