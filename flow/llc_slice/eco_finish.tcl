@@ -4,7 +4,10 @@
 # over the shadow-tag macros above the limit. Here the layout tool repairs slew, load and setup on
 # extracted wires, first moves late long nets to faster layers, routes and extracts again after each
 # round, and undoes a round that loses more than it gains (llc_close_routed_timing, four rounds, setup
-# towards 20 ps).
+# towards 20 ps). Before that, a repeater goes on the clock trunk's last hop; after it, drivers of the
+# pins still over the aim become SLVT, and a buffer at the far end of a long net over the macros that
+# only drives a neighbour becomes a lighter one. After fill, the top's taps take the banks' tap master
+# where there is room, and the die's empty row lines in the channel get rows with no cell.
 #
 # The ECO stage's script is read in three parts, as the further rounds read it: its procedures and
 # loading, its extraction and reports of the layout and the routing set-up, and its hold repair, write
@@ -273,14 +276,298 @@ if {$rerouted > 0} {
   }
 }
 
+# A pin still over the aim whose driver is already SLVT, at the far end of a long net over the macros,
+# is often the input of a buffer that only drives a neighbour a micron or two away. The pin's own
+# capacitance then sits behind the whole wire's resistance. On the layout of run top_route_14 the net
+# into wire238706/A (BUFx12f, 2.18 fF) read 103.2 ps by the sign-off's extraction; timed on those same
+# parasitics, that buffer as BUFx8 (0.80 fF) reads 94.6 ps. So such a buffer, whose output net holds at
+# most 10 um of wire, becomes the buffer of its threshold voltage with the least input capacitance whose
+# outline is no wider and whose input pin covers the old pin's shapes at the same origin, so that the
+# long net's wire still lands on it; only the short output net is routed again.
+proc eco_pin_boxes {master name} {
+  set boxes {}
+  foreach mpin [[$master findMTerm $name] getMPins] {
+    foreach box [$mpin getGeometry] {
+      lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $boxes
+}
+proc eco_pin_covers {new_boxes old_boxes} {
+  foreach old $old_boxes {
+    lassign $old layer x0 y0 x1 y1
+    set inside 0
+    foreach box $new_boxes {
+      lassign $box new_layer nx0 ny0 nx1 ny1
+      if {$new_layer eq $layer && $nx0 <= $x0 && $ny0 <= $y0 && $nx1 >= $x1 && $ny1 >= $y1} {
+        set inside 1
+        break
+      }
+    }
+    if {!$inside} {
+      return 0
+    }
+  }
+  return 1
+}
+proc eco_wire_length {net} {
+  set length 0
+  if {[$net getWire] ne "NULL"} {
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia]} {
+        incr length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
+      }
+    }
+  }
+  return [expr {$length / 1000.0}]
+}
+# the input capacitance of a buffer's pin A in the slow corner's library, which is read first
+proc eco_input_cap {name} {
+  set cell [lindex [get_lib_cells */$name] 0]
+  if {$cell eq ""} {
+    error "eco finish: no library cell $name"
+  }
+  return [get_property [lindex [get_lib_pins -of_objects $cell -filter "name == A"] 0] capacitance]
+}
+proc eco_finish_light_loads {aim} {
+  eco_constraints func slow 1
+  set_max_transition $aim [current_design]
+  eco_slew_misses light slow
+  set changed {}
+  set left {}
+  foreach pin $::eco_pins(light,slow) {
+    set iterm [$::block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco finish: no pin $pin in the database"
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set net [$iterm getNet]
+    set driver NULL
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver $net_iterm
+      }
+    }
+    set output [$inst findITerm Y]
+    if {$driver eq "NULL" || [$net getSigType] eq "CLOCK" || [$inst isDoNotTouch]
+        || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]
+        || ![string match *_ASAP7_75t_SL [[[$driver getInst] getMaster] getName]]
+        || [[$iterm getMTerm] getName] ne "A" || $output eq "NULL" || [$output getNet] eq "NULL"
+        || [eco_wire_length [$output getNet]] > 10} {
+      lappend left $pin
+      continue
+    }
+    set old_boxes [eco_pin_boxes $master A]
+    set best NULL
+    set best_cap [eco_input_cap [$master getName]]
+    foreach lib [[ord::get_db] getLibs] {
+      foreach candidate [$lib getMasters] {
+        if {![regexp "^BUFx\\d+f?_ASAP7_75t_$vt\$" [$candidate getName]] || [$candidate getWidth] > [$master getWidth]
+            || ![eco_pin_covers [eco_pin_boxes $candidate A] $old_boxes]} {
+          continue
+        }
+        set cap [eco_input_cap [$candidate getName]]
+        if {$cap < $best_cap} {
+          set best $candidate
+          set best_cap $cap
+        }
+      }
+    }
+    if {$best eq "NULL"} {
+      lappend left $pin
+      continue
+    }
+    if {[llength $changed] == 0} {
+      global_route -start_incremental
+    }
+    set old_name [$master getName]
+    if {![$inst swapMaster $best]} {
+      error "eco finish: [$inst getName] could not become [$best getName]"
+    }
+    eco_replan [$output getNet]
+    lappend changed [$inst getName]
+    puts [format "eco finish light load: %s %s to %s (input %.2f fF) for %s" [$inst getName] $old_name [$best getName] $best_cap $pin]
+  }
+  if {[llength $changed] > 0} {
+    global_route -end_incremental
+    set ::all_args [list -output_drc $::drc_report -droute_end_iter 20 -verbose 1 -drc_report_iter_step 5]
+    eco_detailed_route
+    eco_extract
+  }
+  puts "eco finish light loads: [llength $changed] buffers lighter, [llength $left] pins left as they are: $left"
+}
+eco_step light_loads {
+  eco_finish_light_loads $slew_aim
+}
+
 # the trunk passes of the flow's route, fill, and a check of the whole route
 eco_step trunk {
   source [file join $::flow_dir llc_slice route_trunk.tcl]
 }
 check_antennas
+
+# The top's taps become the banks' tap master, TAPCELL_WITH_FILLER, one site wider, where the site to
+# their right or, shifted by one site, to their left is free before fill; the others keep the top's
+# master. Both masters hold the same n-tap and rails. The sign-off command's lvs item, at version
+# 1.6d, counts as taps only cells of a tap master that the top itself places, so with the top's master
+# alone it found none of the banks' 9,055 taps each and listed 7,240 of their n-wells as untapped on
+# run top_route_14, while the banks' own sign-off finds every n-well tapped; a probe top built with the
+# banks' master passed that item (run tap_probe).
+proc eco_finish_tap_master {} {
+  set wide [[ord::get_db] findMaster TAPCELL_WITH_FILLER_ASAP7_75t_R]
+  if {$wide eq "NULL"} {
+    error "eco finish: no master TAPCELL_WITH_FILLER_ASAP7_75t_R"
+  }
+  set site_width [[[lindex [$::block getRows] 0] getSite] getWidth]
+  set extra [expr {[$wide getWidth] - [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_R] getWidth]}]
+  if {$extra != $site_width} {
+    error "eco finish: the banks' tap master is not one site wider than the top's"
+  }
+  # cells and rows by row line
+  set taken [dict create]
+  set taps {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+    if {[[$inst getMaster] getName] eq "TAPCELL_ASAP7_75t_R"} {
+      lappend taps $inst
+    }
+  }
+  set spans [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set right 0
+  set left 0
+  set kept 0
+  foreach tap $taps {
+    set box [$tap getBBox]
+    set y [$box yMin]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set row_x0 ""
+    foreach span [dict get $spans $y] {
+      if {[lindex $span 0] <= $x0 && [lindex $span 1] >= $x1} {
+        lassign $span row_x0 row_x1
+      }
+    }
+    if {$row_x0 eq ""} {
+      error "eco finish: tap [$tap getName] stands on no row"
+    }
+    set right_free [expr {$x1 + $extra <= $row_x1}]
+    set left_free [expr {$x0 - $extra >= $row_x0}]
+    foreach cell [dict get $taken $y] {
+      lassign $cell cx0 cx1
+      if {$cx0 < $x1 + $extra && $cx1 > $x1} {
+        set right_free 0
+      }
+      if {$cx1 > $x0 - $extra && $cx0 < $x0} {
+        set left_free 0
+      }
+    }
+    if {!$right_free && !$left_free} {
+      incr kept
+      continue
+    }
+    set status [$tap getPlacementStatus]
+    $tap setPlacementStatus PLACED
+    if {$right_free} {
+      incr right
+      set nx0 $x0
+    } else {
+      incr left
+      set nx0 [expr {$x0 - $extra}]
+    }
+    # the master keeps the origin, which lies on the right for the row ends' rotated taps, so the
+    # lower left corner is set again
+    if {![$tap swapMaster $wide]} {
+      error "eco finish: tap [$tap getName] could not become TAPCELL_WITH_FILLER_ASAP7_75t_R"
+    }
+    $tap setLocation $nx0 $y
+    $tap setPlacementStatus $status
+    dict lappend taken $y [list $nx0 [expr {$nx0 + [$wide getWidth]}]]
+  }
+  puts "eco finish taps: [expr {$right + $left}] of [llength $taps] taps to TAPCELL_WITH_FILLER ($right widened to the right,\
+    $left to the left), $kept with no free site beside them kept"
+}
+eco_step tap_master {
+  eco_finish_tap_master
+}
 filler_placement $::fill_masters
 global_connect
 check_placement
+
+# Rows on the die's empty row lines, in the channel between the banks' columns, where the channel's own
+# rows stand only at its ends and stations. They hold no cell. The placement check of the timer that the
+# sign-off command runs, at version 1.6d, stops with a range error on a fence member above whole row
+# lines of the die that hold no row (on the routed top, clk_trunk_entry on line 2179, with rows on 647
+# lines of 2,184; the case placement_fence_row_gap reproduces it, and passes with rows on the gap's
+# lines beside the fence). The rows are added after fill, so that no cell is put on them.
+proc eco_finish_gap_rows {} {
+  set lines [dict create]
+  set x0 ""
+  set x1 ""
+  set orients [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    set site [$row getSite]
+    dict set lines [$box yMin] 1
+    if {[string match channel_row* [$row getName]]} {
+      if {$x0 eq "" || [$box xMin] < $x0} {
+        set x0 [$box xMin]
+      }
+      if {$x1 eq "" || [$box xMax] > $x1} {
+        set x1 [$box xMax]
+      }
+      dict set orients [expr {([$box yMin] / [$site getHeight]) % 2}] [$row getOrient]
+    }
+  }
+  if {$x0 eq "" || [dict size $orients] != 2} {
+    error "eco finish: the channel's rows give no span and orientation for the empty lines"
+  }
+  set width [$site getWidth]
+  set height [$site getHeight]
+  set count [expr {($x1 - $x0) / $width}]
+  foreach macro [$::block getInsts] {
+    if {[[$macro getMaster] isBlock]} {
+      set box [$macro getBBox]
+      if {[$box xMin] < $x1 && [$box xMax] > $x0} {
+        set blocked([$macro getName]) [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  # between the lowest and the highest row, so that the rows' outline stays as it is
+  set lowest [tcl::mathfunc::min {*}[dict keys $lines]]
+  set highest [tcl::mathfunc::max {*}[dict keys $lines]]
+  set added 0
+  for {set y $lowest} {$y < $highest} {incr y $height} {
+    if {[dict exists $lines $y]} {
+      continue
+    }
+    foreach {name span} [array get blocked] {
+      if {[lindex $span 0] < $y + $height && [lindex $span 1] > $y} {
+        error "eco finish: the empty line at [expr {$y / 1000.0}] um meets $name in the channel"
+      }
+    }
+    odb::dbRow_create $::block channel_gap_row_$added $site $x0 $y [dict get $orients [expr {($y / $height) % 2}]] \
+      HORIZONTAL $count $width
+    incr added
+  }
+  puts "eco finish rows: $added empty rows of $count sites on the lines that held no row, from\
+    [expr {$x0 / 1000.0}] to [expr {$x1 / 1000.0}] um, between the rows at [expr {$lowest / 1000.0}] and\
+    [expr {$highest / 1000.0}] um"
+}
+eco_step gap_rows {
+  eco_finish_gap_rows
+}
 eco_step check_route {
   drt::check_drc -output_file $drc_report
 }
