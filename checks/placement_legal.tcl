@@ -1,4 +1,5 @@
-# stands in for the sign-off command's legality item, which stops with an error on the routed top
+# runs beside the sign-off command's legality item, which stopped with an error on the routed top while
+# row lines of the die below a fence member held no row (tests/cases/placement_fence_row_gap)
 if {![info exists ::env(CHECK_ODB)] || ![file readable $::env(CHECK_ODB)]} {
     puts "placement_legal unknown FAIL"
     exit 1

@@ -1,5 +1,5 @@
-# Stands in for the sign-off command's routing item on the top, whose checker reports markers that
-# depend on the area it is given (signoff/pending, llc_slice:routing): the router's own design-rule check
+# Runs beside the sign-off command's routing item, whose checker reported markers that depend on the
+# area it is given on the top (tests/cases/route_checker_window): the router's own design-rule check
 # over the whole die of a level's final database, which passes only with no violation in its report.
 proc route_drc_fail {name reason} {
     puts "route_drc $name: $reason"
