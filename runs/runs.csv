@@ -50,4 +50,5 @@ top_route_11,2026-12-26,llc_slice,route,-59.5,not read,8.8,0,0,not read,not read
 stack_probe,2026-12-26,llc_slice,route,-50.1,-548.3,not read,0,51,not read,not read,probe with the four shadow-tag macros in two rows of two about one column (scratch clone); first global routes 84076 tracks over against 104707; detailed route stopped at 51 violations at the column's pin edges; not closed
 top_route_12,2026-12-26,llc_slice,route,-8.0,-8.0,8.8,0,0,not read,not read,the routed top of top_route_11 with the new ECO stage and six further ECO rounds; flat setup -8.0 ps at SS into bank 2 and +39.5 ps on the bank's views in the sign-off's slack group; 8 pins over the slew limit at SS in the sign-off's electrical group; 310 router markers in five of six strips of the sign-off's routing group (stopped) where the flow's router finds none; sign-off stopped without a verdict; clock slew 58.9 ps; not closed
 top_route_13,2026-12-26,llc_slice,route,17.6,0.0,8.8,0,0,51675,not read,the routed top of top_route_12 with the ECO closing stage (the layout tool's closing of routed timing; slew aim 88 ps; 35 ps more setup uncertainty at the banks' clock pins); flat setup +17.6 ps at SS; +38.1 ps on the bank's views in the sign-off's slack group; 3 pins at SS and 1 at TT over the slew limit in the sign-off's electrical group (worst 103.0 ps); the routing item a tool row (markers that depend on the checked area); the router's own check over the whole layout clean; not closed
-top_route_14,2026-12-27,llc_slice,route,18.7,0.0,8.8,0,0,51675,20062,the routed top of top_route_13 with the ECO closing stage of 851c429 (a repeater on the clock trunk's last hop into the band; SLVT drivers for the pins still over the slew aim); flat setup +18.7 ps at SS; +40.5 ps on the bank's views in the sign-off's slack group; 1 pin at SS and 1 at TT over the slew limit in the sign-off's electrical group (103.2 ps); routing and drc passed; whole sign-off with --record: SIGNOFF FAIL, 26 passed, electrical and the two tool items open; not closed
+top_route_14,2026-12-27,llc_slice,route,18.7,0.0,8.8,0,0,51675,20062,"the routed top of top_route_13 with the ECO closing stage of 851c429 (a repeater on the clock trunk's last hop into the band; SLVT drivers for the pins still over the slew aim); flat setup +18.7 ps at SS; +40.5 ps on the bank's views in the sign-off's slack group; 1 pin at SS and 1 at TT over the slew limit in the sign-off's electrical group (103.2 ps); routing and drc passed; whole sign-off with --record: SIGNOFF FAIL, 26 passed, electrical and the two tool items open; not closed"
+top_route_15,2026-12-27,llc_slice,route,18.7,0.0,8.8,0,0,51675,20062,"the routed top of top_route_14 with the ECO closing stage of db2eabe (a lighter far-end buffer on one long net over the macros; the banks' tap master for 6010 of the top's 7263 taps; 1535 empty rows in the channel); flat setup +18.7 ps at SS; +40.5 ps on the bank's views in the sign-off's slack group; no pin over the slew limit; whole sign-off with --release and an empty pending list: SIGNOFF PASS, 30 groups passed; closed"
