@@ -13,11 +13,11 @@ These notes describe the RTL and the flow of this commit, which mend four
 faults of release 1.0. Release 1.0 is the layout of run ``release_1``,
 built from a clean checkout; the release note gives what it signs off and
 the four faults it holds. The layout of this commit's RTL is that of run
-``top_route_14`` on the bank of ``bank_route_6``. There ``llc_bank`` is
-signed off, and ``llc_slice`` is not closed (1 pin at SS and 1 at TT over
-the slew limit in the sign-off's electrical group, worst 103.2 ps). Each
-figure below names the run that measured it, and
-the open items are listed at the end of these notes.
+``top_route_15`` on the bank of ``bank_route_6``. There both levels are
+signed off: each ended in SIGNOFF PASS against the release bars
+(``llc_bank`` in ``top_route_11``, ``llc_slice`` in ``top_route_15``).
+Each figure below names the run that measured it, and what stays open is
+listed at the end of these notes.
 
 Outline
 -------
@@ -658,13 +658,13 @@ estimate.
      - as reported
      - the macros' typical views with the derates above
    * - top's setup and hold in every mode and corner, by the sign-off command
-     - slack 72 of 72 items, setup +32.7 ps and hold +9.4 ps (``release_1``); slack 72 of 72 items, setup +40.5 ps and hold +8.3 ps (``top_route_14``)
+     - slack 72 of 72 items, setup +32.7 ps and hold +9.4 ps (``release_1``); slack 72 of 72 items, setup +40.5 ps and hold +8.3 ps (``top_route_15``)
      - the bank's abstract and the macros' typical views
    * - top's setup in the flow's final report
      - +29.4 ps (``release_1``)
      - the bank's abstract and the macros' typical views
    * - flat setup and hold across both levels
-     - +7.8 ps and +6.7 ps (``release_1``); +18.7 ps and +8.8 ps (``top_route_14``)
+     - +7.8 ps and +6.7 ps (``release_1``); +18.7 ps and +8.8 ps (``top_route_15``)
      - the macros' typical views, with both levels' netlists and extracted parasitics
    * - static drop of the top
      - 0.92% and 1.24% by the sign-off command with the banks' power, 1.22% and 1.55% by the own check (``release_1``)
@@ -760,24 +760,24 @@ the level uses over its whole outline.
 Open items
 ----------
 
-The items below stand in ``signoff/pending`` with their figures. Two of
-them, the placement and n-well items (as of run ``release_1`` and again on
-``top_route_11`` to ``top_route_14``), are faults of the sign-off command,
-with their reproduction, not of the design; the project's own check named
-in each stands in for it. The electrical item is a miss of the layout of
-run ``top_route_14``, which is not closed. The routing item, a tool row
-from ``top_route_12`` to ``top_route_13``, passed on ``top_route_14``, and
-the record of the sign-off's figures was written again by that run's whole
-sign-off with ``--record``.
+``signoff/pending`` holds no item. The two items of release 1.0 that stood
+there, the placement check and the n-well tap count, are faults of the
+sign-off command at version 1.6d, not of the design; the layout of
+``top_route_15`` avoids both, and the command is unchanged. Its placement
+check stops on a fence member above row lines of the die that hold no row
+(``tests/cases/placement_fence_row_gap``, ``make placement-reproduce``):
+the channel between the banks now carries rows with no cell on those
+lines. Its n-well item counts as taps only cells of a tap master that the
+top itself places: 6,010 of the top's 7,263 taps are now of the banks'
+master, so it counts the banks' own taps. The project's own placement
+check, ``make signoff-placement``, still runs beside the item.
 
-.. list-table::
-   :header-rows: 1
+Beside it, two points stay open:
 
-   * - item
-     - figure and cause
-   * - ``llc_slice:placement:legal``
-     - tool: the sign-off command's check_placement stops with "vector::_M_range_check: __n (which is 2179) >= this->size() (which is 654)" on the routed top (runs top_route_2 and top_route_4, and again with the command at version 1.6d on top_route_7, in the whole runs on top_route_8 and top_route_9, in the release run release_1, and in the runs on top_route_11 to top_route_14); it fails on a fence member that stands high above row lines of the die that hold no row at all (here clk_trunk_entry in the north edge fence, on row 2179 of 2,184, where rows stand on 647 lines), and the test case tests/cases/placement_fence_row_gap, one inverter in a fence on the first row above a gap of six empty lines, stops the timer that the sign-off command calls with the same error, while the case passes with the fence removed, with the gap filled, with the gap cut to three lines or with rows on the gap's lines beside the fence, and the router's check passes it (make placement-reproduce, run placement_reproduce). make signoff-placement runs the router's own check_placement, which also checks fence membership, and finds no fault on either level (runs top_route_7, top_route_8, top_route_9 and release_1)
-   * - ``llc_slice:lvs:wells``
-     - tool: the lvs item takes as taps only the tap master that the top places itself (TAPCELL_ASAP7_75t_R) but counts the banks' logic cells of every master that the top also places, so the banks' own taps (TAPCELL_WITH_FILLER_ASAP7_75t_R, 9,055 in each bank) are never counted: it lists 7,284 of the banks' 7,540 n-wells in run top_signoff_2, 7,304 on top_route_4 and 7,248 on top_route_8 and on top_route_9 in whole runs with the command at version 1.6d, 7,248 in the release run release_1 and 7,240 in the runs on top_route_11 to top_route_14, exactly the n-wells that hold a cell of a master the top places. In the merged GDS each bank keeps its 9,055 taps, each of its 1,885 n-wells holds an n-tap as in the bank's own GDS, no cell of the bank was dropped or renamed at the merge, and the bank's own sign-off finds every n-well tapped (runs bank_route_2 and bank_route_6); a probe top that places the banks' tap master (run tap_probe, not closed) passes the lvs group 7 of 7 with 0 n-wells untapped, so the fault can be avoided by a top layout with that master, which release 1.0 does not have
-   * - ``llc_slice:electrical``
-     - slew over 100 ps on 1 pin at SS and 1 at TT in every mode (wire238706/A 103.2 ps at SS and 100.4 ps at TT; none at FF) in the sign-off's electrical group on the layout of run top_route_14, where the ECO closing stage's own extraction reads 93.4 ps, over its aim of 88 ps; the net into the pin runs 126 um of wire for a box of 77 um from a BUFx16f of SLVT east of two shadow-tag macros to its load west of them, 65 um on M6 over the macros and 28.5 um on M2 and M3 along the west macro's pin edge, and there the sign-off's extraction reads 10 % more slew than the flow's; routing it again moved its neighbours over the macros into detours of their own (up to 146.6 ps in the tries of run top_route_14); the top of the four repairs is not closed
+- The slice's views of ``top_route_15`` were written and checked by
+  ``make handoff`` from the working build, not from a clean checkout; the
+  views of release 1.0 are those of run ``release_1``.
+- Slews on long M6 and M7 nets read up to about 10 % higher in the
+  sign-off's extraction than in the flow's, which the own checks use; the
+  worst data pin of the top reads 98.2 ps at SS in the sign-off's
+  parasitics, against the limit of 100 ps.

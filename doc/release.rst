@@ -94,8 +94,14 @@ layout and its views have all four.
      - its nets to the sixteen WAYMASK clock gates run on M2 to M5, off the trunk layers, and the trunk check left them out
 
 The RTL, the bench and the flow of later commits mend all four (runs
-``function_5``, ``top_route_10`` to ``top_route_14``); their layout is
-not part of release 1.0.
+``function_5``, ``top_route_10`` to ``top_route_15``). Their layout, that
+of run ``top_route_15``, is signed off at both levels: each ended in
+SIGNOFF PASS against the release bars (the bank in ``top_route_11``, the
+slice in ``top_route_15``). That layout also avoids the two faults of the
+sign-off command that keep the slice of release 1.0 open: its channels
+carry rows with no cell on the row lines that held none, and most of its
+taps are of the banks' tap master. It is not part of release 1.0, and no
+release has been built from a clean checkout of it.
 
 Figures of the release run
 --------------------------

@@ -395,7 +395,8 @@ the south ones are mirrored, so that every partition's pins face the band.
 The two plain channels between the west and east partitions are 12 um wide.
 They carry wires and, near the north and south edges, the input buffers and
 first clock buffers for the north-edge ports, with tap cells placed by
-script.
+script. The channels' other row lines carry rows that hold no cell, added
+once the layout is filled.
 
 The band's height is set by routing, because about 2,300 signals cross its
 midpoint on M4 and M6 (the write and fill buses east and west, the response
@@ -547,7 +548,9 @@ block's statistics registers, which the register map calls for, and the
 merge and copy registers of the band's buses, which the first plan did not
 count. The bank at depth 4 is 7% over.
 Every other row is layout. The taps follow the kit's tap spacing, which is
-fixed. The top's slew and load repair buffers the band's buses and the
+fixed. At the top, 6,010 of the 7,263 taps are of the banks' three-site
+tap master, which the ECO closing stage puts in where a site beside a tap
+is free, and the others of the kit's two-site master. The top's slew and load repair buffers the band's buses and the
 channel nets, which run up to 570 um at 0.8 GHz under a 100 ps slew limit.
 The placer's rebuffers are its own timing-driven repairs, which it keeps in
 the netlist; a bank trial that kept them virtual ended the tree stage with
